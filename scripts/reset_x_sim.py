@@ -6,7 +6,8 @@ import time
 from pathlib import Path
 
 sys.dont_write_bytecode = True
-from scan_flush import BUILD, CheckError, Netlist, compile_bench, simulate, write_cell_models  # noqa: E402
+import scan_flush  # noqa: E402
+from scan_flush import CheckError, Netlist, compile_bench, simulate, write_cell_models  # noqa: E402
 
 # CONTROL OUTPUTS
 # Each output is checked in every sample of its domain once the domain's
@@ -105,10 +106,13 @@ def main():
     parser.add_argument("netlist", nargs="?", default="build/btb/final.v")
     parser.add_argument("--no-reset", action="store_true", help="never assert rst_n or axi_rst_n")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--out", type=Path, default=scan_flush.BUILD, help="folder for the models, the binary and the logs")
     args = parser.parse_args()
 
     started = time.monotonic()
-    BUILD.mkdir(parents=True, exist_ok=True)
+    # compile_bench writes its binary and log under scan_flush.BUILD.
+    build = scan_flush.BUILD = args.out
+    build.mkdir(parents=True, exist_ok=True)
     try:
         netlist = Netlist(args.netlist)
         outputs = {name: width for name, (kind, width) in netlist.ports.items() if kind == "output"}
@@ -119,13 +123,13 @@ def main():
         if unlisted:
             raise CheckError("outputs not classified as control or not: " + " ".join(unlisted))
 
-        models = BUILD / "reset_cells.v"
+        models = build / "reset_cells.v"
         _, empty = write_cell_models(netlist.cells(), models)
         print(f"netlist {args.netlist}: {len(netlist.instances)} instances of {len(netlist.cells())} cells")
         print("empty models: " + (" ".join(empty) if empty else "none needed"))
 
         binary = compile_bench(Path(args.netlist), models, Path("tb/reset_x_tb.sv"), "reset_x_tb", {}, args.timeout)
-        log = BUILD / "reset_x.log"
+        log = build / "reset_x.log"
         plusargs = ["+no_reset"] if args.no_reset else []
         output = simulate(binary, [(log, plusargs)], args.timeout)[0]
 
@@ -149,11 +153,14 @@ def main():
         problems.append(f"{len(errors)} unknown samples of {' '.join(names)}")
     if stop or not end:
         problems.append(f"the simulation stopped early ({stop.group(1) if stop else 'no END line'})")
-    for valid in ("pred0_valid", "pred1_valid", "axi_rvalid"):
+    for valid in ("pred0_valid", "pred1_valid", "axi_bvalid", "axi_rvalid"):
         if not any(values.get(valid) == "1" for values in samples.values()):
             problems.append(f"{valid} never rose, so its fields went unchecked")
 
     unchecked = [name for name, count in checked.items() if count == 0]
+    if unchecked:
+        names = " ".join(unchecked[:6]) + (f" and {len(unchecked) - 6} more" if len(unchecked) > 6 else "")
+        problems.append(f"no checked sample of {names}")
     print(f"checks from cycle {starts['core']} (core) and {starts['axi']} (AXI) to cycle {max(samples)}")
     print("checked samples: " + " ".join(f"{name} {count}" for name, count in checked.items() if count))
     print("never qualified: " + (" ".join(unchecked) if unchecked else "none"))

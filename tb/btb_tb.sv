@@ -302,6 +302,28 @@ module btb_tb;
   logic [575:0] line_previous;
   bit line_previous_valid;
 
+  // MACRO ACTIVITY
+  // The macro models report every edge into the package macro_activity, and the monitor clears it after reading.
+  localparam int MACROS = 18;
+  localparam int SHADOW_SLOT = 16;
+
+  typedef struct packed {
+                         logic        taken0;
+                         logic        taken1;
+                         logic [56:0] addr0;
+                         logic [56:0] addr1;
+                         logic        btb_on;                     // ENABLE.lookup, or not yet settled
+                         logic        shadow_on;                  // ENABLE.shadow, or not yet settled
+                         } macro_lookup_t;
+
+  macro_lookup_t macro_lookups [4];           // by lookup cycle
+  int owed_sets [1024];                       // writes that an update, prefill or duplicate may still perform
+  int owed_rows [2][128];                     // decoder writes that a line may still perform
+  logic [3:0] groups_read_before;
+  bit macro_free_before;                      // the last edge ended a cycle of core reset or clear
+  int clear_writes [MACROS];
+  bit clear_counting;
+
   // RUN STATE
   bit reset_seen;
   bit traffic_on = 1'b0;
@@ -636,9 +658,11 @@ module btb_tb;
           way_known[set][way] = 1'b1;
         end
         set_settle[set] = 0;
+        owed_sets[set] = 0;
       end
       for (int half = 0; half < 2; half++) begin
         for (int row = 0; row < 128; row++) begin
+          owed_rows[half][row] = 0;
           shadow_valid[half][row] = 1'b0;
           shadow_known[half][row] = 1'b1;
           shadow_settle[half][row] = 0;
@@ -883,6 +907,10 @@ module btb_tb;
       end
       line_previous = current;
       line_previous_valid = 1'b1;
+      if (line_in_valid && (line_in_entry != 6'd0 || line_in_exit != 6'd63)) begin
+        owed_rows[0][line_in_addr[6:0]]++;
+        owed_rows[1][line_in_addr[6:0]]++;
+      end
       if (line_in_valid && (line_in_entry != 6'd0 || line_in_exit != 6'd63) && enable_model[3]
           && !core_in_reset(cycle) && clear_done)
         lines_unused++;
@@ -938,6 +966,7 @@ module btb_tb;
       end
       pending0[cycle % 8] = '0;
       pending1[cycle % 8] = '0;
+      note_macro_lookups(taken0, taken1);
       if (taken0) begin
         events[LOOKUPS]++;
         pending0[cycle % 8] = lookup_expect(fetch0_addr, fetch_mode0, 1'b0, 1'b0);
@@ -945,6 +974,154 @@ module btb_tb;
       if (taken1) begin
         events[LOOKUPS]++;
         pending1[cycle % 8] = lookup_expect(fetch1_addr, unsure ? LOOSE : fetch_mode1, conflict1, no_shadow1);
+      end
+    endfunction
+
+    // A lookup may leave a duplicate invalidate behind when its set is not known or not settled, or holds a
+    // branch twice.
+    static function bit duplicate_possible(input logic [56:0] address);
+      int set;
+      logic [19:0] tag;
+      set = int'(address[14:5]);
+      tag = btb_tag(address);
+      if (!known_set(set) || set_settle[set] > cycle) return 1'b1;
+      for (int way = 1; way < 4; way++)
+        for (int lower = 0; lower < way; lower++)
+          if (btb_valid[set][way] && btb_valid[set][lower] && btb_tag_of[set][way] == tag
+              && btb_tag_of[set][lower] == tag && btb_offset[set][way] == btb_offset[set][lower])
+            return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static function void note_macro_lookups(input bit taken0, input bit taken1);
+      macro_lookup_t item;
+      item.taken0 = taken0;
+      item.taken1 = taken1;
+      item.addr0 = fetch0_addr;
+      item.addr1 = fetch1_addr;
+      item.btb_on = enable_model[0] || enable_settle > cycle;
+      item.shadow_on = enable_model[1] || enable_settle > cycle;
+      macro_lookups[cycle % 4] = item;
+      if (taken0 && duplicate_possible(fetch0_addr)) owed_sets[fetch0_addr[14:5]]++;
+      if (taken1 && duplicate_possible(fetch1_addr)) owed_sets[fetch1_addr[14:5]]++;
+    endfunction
+
+    // MACRO ENABLES AND CLOCK GATES
+    // Checks the edge that ended the last cycle. Its macro inputs belong to the lookups taken in the cycle
+    // before it, and the clock of a group may run one edge more for the compare.
+    static function void monitor_macros();
+      macro_lookup_t lookups;
+      logic [3:0] groups_read;
+      logic [3:0] groups_enabled;
+      int reads;
+      int writes;
+      int btb_writes;
+      bit free;
+      bit in_reset;
+      logic [7:0] row;
+      int set;
+      lookups = macro_lookups[(cycle + 2) % 4];
+      free = macro_free_before;
+      in_reset = core_in_reset(cycle - 1);
+      groups_read = '0;
+      groups_enabled = '0;
+      btb_writes = 0;
+
+      checks++;
+      for (int slot = 0; slot < MACROS; slot++)
+        if (macro_activity::macro_clocks[slot] > 1)
+          fail($sformatf("macro slot %0d clocked %0d times in one cycle", slot, macro_activity::macro_clocks[slot]));
+
+      // BANK GROUPS
+      for (int group = 0; group < 4; group++) begin
+        reads = 0;
+        writes = 0;
+        for (int way = 0; way < 4; way++) begin
+          if (macro_activity::macro_reads[4 * group + way]) reads++;
+          if (macro_activity::macro_writes[4 * group + way]) writes++;
+        end
+        if (reads > 0) groups_read[group] = 1'b1;
+        if (reads + writes > 0) groups_enabled[group] = 1'b1;
+        if (free) begin
+          if (!in_reset && reads > 0) fail($sformatf("group %0d read during the clear", group));
+        end else begin
+          checks++;
+          if (reads > 0 && writes > 0) fail($sformatf("group %0d read and written at one edge", group));
+          if (reads > 0) begin
+            if (reads != 4) fail($sformatf("group %0d read in %0d ways", group, reads));
+            row = (lookups.taken0 && lookups.addr0[6:5] == group) ? lookups.addr0[14:7] : lookups.addr1[14:7];
+            if (!(lookups.btb_on && ((lookups.taken0 && lookups.addr0[6:5] == group)
+                                     || (lookups.taken1 && lookups.addr1[6:5] == group))))
+              fail($sformatf("group %0d read with no lookup of it in the cycle before", group));
+            else
+              for (int way = 0; way < 4; way++)
+                if (macro_activity::macro_reads[4 * group + way] && macro_activity::macro_read_row[4 * group + way] != row)
+                  fail($sformatf("group %0d way %0d read at row %0d, the lookup wants row %0d", group, way,
+                                 macro_activity::macro_read_row[4 * group + way], row));
+          end
+          for (int way = 0; way < 4; way++) begin
+            if (!macro_activity::macro_writes[4 * group + way]) continue;
+            btb_writes++;
+            set = int'({macro_activity::macro_write_row[4 * group + way], 2'(group)});
+            if (owed_sets[set] > 0) owed_sets[set]--;
+            else fail($sformatf("group %0d way %0d written in set %0d with no update, prefill or duplicate of it",
+                                group, way, set));
+          end
+          if (macro_activity::macro_clocks[4 * group] > 0 && !groups_enabled[group] && !groups_read_before[group])
+            fail($sformatf("clock of group %0d runs with no access at this edge or a read at the one before", group));
+        end
+      end
+      if (!free) check(btb_writes <= 1, $sformatf("%0d BTB macros written at one edge", btb_writes));
+
+      // SHADOW MACROS
+      for (int half = 0; half < 2; half++) begin
+        if (free) begin
+          if (!in_reset && macro_activity::macro_reads[SHADOW_SLOT + half])
+            fail($sformatf("shadow macro %0d read during the clear", half));
+          continue;
+        end
+        checks++;
+        if (macro_activity::macro_reads[SHADOW_SLOT + half]) begin
+          row = (lookups.taken0 && lookups.addr0[5] == half) ? {1'b0, lookups.addr0[12:6]} : {1'b0, lookups.addr1[12:6]};
+          if (!(lookups.shadow_on && ((lookups.taken0 && lookups.addr0[5] == half)
+                                      || (lookups.taken1 && lookups.addr1[5] == half))))
+            fail($sformatf("shadow macro %0d read with no lookup of it in the cycle before", half));
+          else if (macro_activity::macro_read_row[SHADOW_SLOT + half] != row)
+            fail($sformatf("shadow macro %0d read at row %0d, the lookup wants row %0d", half,
+                           macro_activity::macro_read_row[SHADOW_SLOT + half], row));
+        end
+        if (macro_activity::macro_writes[SHADOW_SLOT + half]) begin
+          row = macro_activity::macro_write_row[SHADOW_SLOT + half];
+          if (row < 8'd128 && owed_rows[half][row] > 0) owed_rows[half][row]--;
+          else fail($sformatf("shadow macro %0d written at row %0d with no line of it", half, row));
+        end
+      end
+
+      // CLEAR
+      // Every slot must see exactly one clear, which also shows that each model found its own name.
+      if (free && !in_reset) begin
+        clear_counting = 1'b1;
+        for (int slot = 0; slot < MACROS; slot++) if (macro_activity::macro_writes[slot]) clear_writes[slot]++;
+      end else if (in_reset) begin
+        for (int slot = 0; slot < MACROS; slot++) clear_writes[slot] = 0;
+      end else if (clear_counting) begin
+        clear_counting = 1'b0;
+        for (int slot = 0; slot < MACROS; slot++) begin
+          check(clear_writes[slot] == (slot < SHADOW_SLOT ? CLEAR_ROWS : CLEAR_ROWS / 2),
+                $sformatf("macro slot %0d written %0d times in the clear", slot, clear_writes[slot]));
+          clear_writes[slot] = 0;
+        end
+      end
+
+      groups_read_before = groups_read;
+      clear_macro_activity();
+    endfunction
+
+    static function void clear_macro_activity();
+      for (int slot = 0; slot < MACROS; slot++) begin
+        macro_activity::macro_clocks[slot] = 0;
+        macro_activity::macro_reads[slot] = 1'b0;
+        macro_activity::macro_writes[slot] = 1'b0;
       end
     endfunction
 
@@ -1027,6 +1204,9 @@ module btb_tb;
       if (got.conflict) events[CONFLICTS]++;
       if ((got.hit & ~got.source) != 2'b00) events[HITS]++;
       if ((got.hit & got.source) != 2'b00) events[SHADOW_HITS]++;
+      if (!got.conflict && (enable_model[2] || enable_settle > cycle))
+        for (int slot = 0; slot < 2; slot++)
+          if (got.hit[slot] && got.source[slot]) owed_sets[want.addr[14:5]]++;
       if (got.conflict || !prefill_model_on) return;
       if (enable_settle > cycle && (got.hit & got.source) != 2'b00) prefill_count_exact = 1'b0;
       if (!enable_model[2]) return;
@@ -1049,6 +1229,9 @@ module btb_tb;
       check(update_presenting && !update_done && upd_pc == update_current.pc,
             "bench: update handshake without an update");
       events[UPDATES]++;
+      if (update_current.way_valid
+          || (!update_current.invalidate && update_current.target[56:35] == update_current.pc[56:35]))
+        owed_sets[update_current.pc[14:5]]++;
       apply_update(update_current);
       update_cycles.push_back(cycle);
       if (first_update_after_reset < 0) first_update_after_reset = cycle;
@@ -2161,7 +2344,9 @@ module btb_tb;
   // MONITOR
 
   always @(negedge clk) begin
+    if (!monitor_on) tb::clear_macro_activity();
     if (monitor_on && !finished) begin
+      tb::monitor_macros();
       tb::monitor_resets();
       tb::monitor_line_bus();
       tb::monitor_unknown();
@@ -2169,6 +2354,7 @@ module btb_tb;
       tb::monitor_lookups();
       tb::monitor_updates();
       tb::monitor_axi();
+      macro_free_before = tb::core_in_reset(cycle) || !clear_done;
       if (cycle > max_cycles) begin
         tb::fail($sformatf("watchdog: run %s passed %0d cycles", test, max_cycles));
         $display("BENCH FAIL watchdog");
@@ -4474,6 +4660,11 @@ module btb_tb;
     group_count = 4;
     port_count = 2;
     prefill_settle = SETTLE;
+    macro_free_before = 1'b1;
+    clear_counting = 1'b0;
+    groups_read_before = '0;
+    for (int slot = 0; slot < MACROS; slot++) clear_writes[slot] = 0;
+    for (int index = 0; index < 4; index++) macro_lookups[index] = '0;
     tb::reset_reference();
 
     if (!$value$plusargs("test=%s", test)) test = "workload";

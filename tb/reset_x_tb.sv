@@ -226,6 +226,30 @@ module reset_x_tb;
       finish("AXI read not taken");
     end
     step(12);
+
+    // AXI WRITE
+    // Any write clears LOOKUPS, which has been read and is not read again.
+    if (cycle % 2 == 1) begin
+      step();
+    end
+    axi_awaddr = LOOKUPS_ADDRESS;
+    axi_awvalid = 1'b1;
+    axi_wdata = '0;
+    axi_wstrb = 4'hf;
+    axi_wvalid = 1'b1;
+    taken = 1'b0;
+    for (int count = 0; count < HANDSHAKE_LIMIT && !taken; count++) begin
+      step();
+      @(negedge clk);
+      taken = (axi_awready === 1'b1 && axi_wready === 1'b1);
+      step();
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    if (!taken) begin
+      finish("AXI write not taken");
+    end
+    step(12);
     $display("END %0d", cycle);
     $finish;
   end
