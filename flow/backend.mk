@@ -12,6 +12,8 @@ export CTS_SETUP_MARGIN_PS = 0
 # of 5% ran for over 30 minutes on an earlier netlist.
 export CTS_SETUP_TNS_PERCENT = 0
 export CTS_HOLD_MARGIN_PS = 12
+# Shift is repaired only here, so its margin also covers the later stages.
+export CTS_SHIFT_HOLD_MARGIN_PS = 20
 export HOLD_CELLS = HB*_ASAP7_75t_R
 
 # GLOBAL ROUTE
@@ -21,7 +23,12 @@ export HOLD_CELLS = HB*_ASAP7_75t_R
 export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15
 export GRT_SETUP_MARGIN_PS = 0
 export GRT_SETUP_TNS_PERCENT = 0
-export GRT_HOLD_MARGIN_PS = 12
+# The routed and extracted hold slack at FF came out up to 5.4 ps below the
+# global-route estimate (2,577 endpoints under 40 ps in the third sign-off
+# run), and ports up to 2.8 ps more, where sign-off picks another register
+# for the mean clock arrival. The margin covers both and leaves 5 ps and
+# some spread.
+export GRT_HOLD_MARGIN_PS = 16
 
 # FILL
 # Each threshold flavour needs its own fill, to continue its implant.
@@ -36,23 +43,26 @@ export DRT_END_ITERATION = 30
 # The routed database is repaired on its extracted wires, by threshold
 # swaps only, so no net is routed again.
 export ECO_SETUP_MARGIN_PS = 10
+# Ports read up to 2.8 ps less hold in sign-off than on the flow's own
+# extraction, so the ECO aims 4 ps above the 5 ps goal.
+export ECO_HOLD_MARGIN_PS = 9
 
 # HAND-OFF
-export HANDOFF_CORNERS = SS TT FF
+export HANDOFF_VIEWS = func_SS func_TT func_FF shift_SS shift_FF
 
-CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER CTS_MACRO_RADIUS CTS_SETUP_MARGIN_PS CTS_SETUP_TNS_PERCENT CTS_HOLD_MARGIN_PS HOLD_CELLS
+CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER CTS_MACRO_RADIUS CTS_SETUP_MARGIN_PS CTS_SETUP_TNS_PERCENT CTS_HOLD_MARGIN_PS CTS_SHIFT_HOLD_MARGIN_PS HOLD_CELLS
 GRT_SETTINGS := GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN_PS GRT_SETUP_TNS_PERCENT GRT_HOLD_MARGIN_PS HOLD_CELLS
 DRT_SETTINGS := DECAP_CELLS FILL_CELLS DRT_END_ITERATION
-ECO_SETTINGS := ECO_SETUP_MARGIN_PS
+ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
 FINISH_SETTINGS := FILL_CELLS
-HANDOFF_SETTINGS := HANDOFF_CORNERS
+HANDOFF_SETTINGS := HANDOFF_VIEWS
 BACKEND_COMMON := flow/config.mk flow/libraries.tcl constraints/func.sdc constraints/environment.tcl
 
-.PHONY: cts route eco final gds handoff picture
+.PHONY: cts route eco final gds handoff picture views
 
 # STAGE KEYS
 $(R)/cts.key: $(R)/dplace.key FORCE
-	$(call make_key,$(CTS_SETTINGS),$< $(BACKEND_COMMON) flow/cts.tcl)
+	$(call make_key,$(CTS_SETTINGS),$< $(BACKEND_COMMON) constraints/shift.sdc flow/cts.tcl flow/cts_shift.tcl)
 $(R)/grt.key: $(R)/cts.key FORCE
 	$(call make_key,$(GRT_SETTINGS),$< $(BACKEND_COMMON) flow/grt.tcl)
 $(R)/drt.key: $(R)/grt.key FORCE
@@ -64,13 +74,14 @@ $(R)/finish.key: $(R)/eco.key FORCE
 $(R)/gds.key: $(R)/finish.key FORCE
 	$(call make_key,,$< flow/gds.py)
 $(R)/handoff.key: $(R)/gds.key FORCE
-	$(call make_key,$(HANDOFF_SETTINGS),$< $(BACKEND_COMMON) flow/handoff.tcl flow/handoff_shift.tcl)
+	$(call make_key,$(HANDOFF_SETTINGS),$< $(BACKEND_COMMON) constraints/shift.sdc flow/handoff.tcl)
 $(R)/picture.key: $(R)/finish.key FORCE
 	$(call make_key,,$< flow/picture.tcl)
 
 # STAGES
 $(R)/7_cts.odb: $(R)/cts.key $(R)/6_dplace.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG)/7_cts.log
+	$(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(LOG)/7_cts_shift.log
 
 $(R)/8_grt.odb: $(R)/grt.key $(R)/7_cts.odb
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOG)/8_grt.log
@@ -93,15 +104,17 @@ $(R)/final.v $(R)/final.spef: $(R)/10_final.odb ;
 $(R)/final.gds: $(R)/gds.key $(R)/10_final.odb
 	klayout -zz -r flow/gds.py 2>&1 | tee $(LOG)/11_gds.log
 
-# The session of the first corner also writes the abstract, netlist,
-# constraints, parasitics and layout.
+# The session of the first view also writes the abstract, netlist,
+# parasitics and layout, and the first corner of each mode its SDC.
 $(R)/handoff/$(DESIGN_NAME)_%.lib: $(R)/handoff.key $(R)/final.gds
 	@mkdir -p $(@D)
-	HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOG)/12_handoff_$*.log
+	HANDOFF_VIEW=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOG)/12_handoff_$*.log
 
-$(R)/handoff/$(DESIGN_NAME)_shift.sdc: $(R)/handoff.key $(R)/final.gds
-	@mkdir -p $(@D)
-	$(OPENROAD) flow/handoff_shift.tcl 2>&1 | tee $(LOG)/12_handoff_shift.log
+# Each neighbour's edge, pin by pin in order along it.
+EDGES := north south east west
+PIN_ORDER := $(foreach edge,$(EDGES),$(R)/handoff/pins/$(DESIGN_NAME)_pins_$(edge).csv)
+$(PIN_ORDER) &: $(R)/handoff.key $(R)/10_final.odb flow/pin_order.py
+	openroad -python -no_splash flow/pin_order.py $(R)/10_final.odb $(R)/handoff/pins
 
 $(R)/picture.png: $(R)/picture.key $(R)/10_final.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture.tcl > $(LOG)/13_picture.log 2>&1
@@ -113,5 +126,15 @@ route: $(R)/9_drt.odb
 eco: $(R)/9_eco.odb
 final: $(R)/10_final.odb
 gds: $(R)/final.gds
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(R)/handoff/$(DESIGN_NAME)_$(corner).lib) $(R)/handoff/$(DESIGN_NAME)_shift.sdc
+handoff: $(foreach view,$(HANDOFF_VIEWS),$(R)/handoff/$(DESIGN_NAME)_$(view).lib) $(PIN_ORDER)
 picture: $(R)/picture.png
+
+# COMMITTED VIEWS
+# Integration reads the abstract, the timing views and the pin orders from
+# views/. make views copies them there from the hand-off folder, and every
+# whole sign-off run checks that the two are equal.
+VIEWS := $(DESIGN_NAME).lef $(foreach view,$(HANDOFF_VIEWS),$(DESIGN_NAME)_$(view).lib)
+views: handoff
+	mkdir -p views/pins
+	cp $(addprefix $(R)/handoff/,$(VIEWS)) views/
+	cp $(PIN_ORDER) views/pins/

@@ -278,8 +278,10 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -verbose
 set_dont_use $::env(HOLD_CELLS)
 
 # LEGALIZATION
+# No mirroring here. Global route legalizes again and drops every flip,
+# and flips of equal wire length came out differently in two builds of
+# one placement, which moved the first global route.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # REPORTS
@@ -294,4 +296,4 @@ report_corners "after repair"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/logs/7_cts_setup.txt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/logs/7_cts_hold.txt
 
-write_db $results/7_cts.odb
+write_db $results/7_cts_func.odb

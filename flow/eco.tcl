@@ -100,7 +100,60 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence vt_swap
 foreach corner {ss ff} {
   read_spef -corner $corner $results/9_drt.spef
 }
-report_corners "after repair"
+report_corners "after setup repair"
+
+# HOLD
+# An endpoint short of the hold margin at FF gets slower flavours on the
+# gates of its data path (SLVT to LVT, LVT to RVT) wherever the gate keeps
+# twice the setup margin at SS. A flavour swap keeps every pin and wire.
+# Flops are left alone, since a slower flop also needs more setup at its
+# own input, which the slack at its output does not show.
+proc slower_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> cell flavour]} {
+    return ""
+  }
+  return ${cell}_ASAP7_75t_[expr {$flavour eq "SL" ? "L" : "R"}]
+}
+
+set hold_swaps 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  # The paths are read out before any other timing query, which would free
+  # them.
+  set outputs {}
+  foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 2000 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_HOLD_MARGIN_PS)] {
+    # The pins run from the endpoint back to the startpoint, a flop's
+    # output, and then on through the launching clock tree, which must keep
+    # its flavours.
+    set start [get_full_name [get_property $path startpoint]]
+    foreach pin [[$path path] pins] {
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        dict set outputs [get_full_name $pin] 1
+      }
+      if {[get_full_name $pin] eq $start} break
+    }
+  }
+  set candidates {}
+  foreach name [dict keys $outputs] {
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set twin [slower_twin $master]
+    if {$twin eq "" || [regexp {^(SDF|DFF|ICG|fake)} $master]} continue
+    if {[get_property $pin slack_max] < 2 * $::env(ECO_SETUP_MARGIN_PS)} continue
+    dict set candidates [get_full_name $cell] $twin
+  }
+  if {![dict size $candidates]} break
+  dict for {name twin} $candidates {
+    replace_cell [get_cells $name] $twin
+  }
+  foreach corner {ss ff} {
+    read_spef -corner $corner $results/9_drt.spef
+  }
+  incr hold_swaps [dict size $candidates]
+  report_corners "after hold pass $pass, [dict size $candidates] swaps"
+}
+puts "ECO $hold_swaps cells swapped to slower flavours for hold"
 
 # SWAP LIST
 set swaps [open $results/9_eco_swaps.txt w]

@@ -6,9 +6,11 @@ set results $::env(RESULTS_DIR)
 set handoff $results/handoff
 file mkdir $handoff
 
-# One corner a session. With several loaded, every view would get the slow
-# corner's clock-to-output and hide hold misses at the top.
-set corner $::env(HANDOFF_CORNER)
+# One mode and corner a session. With several corners loaded, every view
+# would get the slow corner's clock-to-output and hide hold misses at the
+# top.
+lassign [split $::env(HANDOFF_VIEW) _] mode corner
+set view $::env(DESIGN_NAME)_$::env(HANDOFF_VIEW)
 read_lef $::env(LEF_DIR)/asap7_tech_1x_201209.lef
 foreach lef [concat [cell_lefs $::env(PLACE_VTS)] [macro_lefs]] {
   read_lef $lef
@@ -20,41 +22,40 @@ read_db $results/10_final.odb
 
 # CONSTRAINTS
 # write_timing_model counts the clock port's driving cell into every arc,
-# so the views are written from a copy of the functional SDC without port
-# drivers. Each corner's session writes its own copy, in the hand-off
-# folder and not in the repository.
-# The hand-off SDC is written from it too, and the chip gives the drivers.
+# so the views are written from a copy of the mode's SDC without port
+# drivers, in the hand-off folder. The hand-off SDC is written from it too,
+# and the chip gives the drivers.
 set environment [open constraints/environment.tcl]
 set lines [lsearch -all -inline -not -regexp [split [read $environment] "\n"] {^\s*set_driving_cell\s}]
 close $environment
-set copy [open $handoff/environment_no_drivers_$corner.tcl w]
+set copy [open $handoff/environment_no_drivers_$::env(HANDOFF_VIEW).tcl w]
 puts $copy [join $lines "\n"]
 close $copy
 
-set functional [open constraints/func.sdc]
-set text [string map [list constraints/environment.tcl $handoff/environment_no_drivers_$corner.tcl] [read $functional]]
-close $functional
-set copy [open $handoff/func_no_drivers_$corner.sdc w]
+set constraints [open constraints/$mode.sdc]
+set text [string map [list constraints/environment.tcl $handoff/environment_no_drivers_$::env(HANDOFF_VIEW).tcl] [read $constraints]]
+close $constraints
+set copy [open $handoff/${mode}_no_drivers_$corner.sdc w]
 puts -nonewline $copy $text
 close $copy
 
 set ::clock_tree_built 1
-read_sdc $handoff/func_no_drivers_$corner.sdc
+read_sdc $handoff/${mode}_no_drivers_$corner.sdc
 read_spef $results/final.spef
-if {$corner eq [lindex $::env(HANDOFF_CORNERS) 0]} {
-  write_sdc -no_timestamp $handoff/$::env(DESIGN_NAME)_func.sdc
+if {$corner eq "SS"} {
+  write_sdc -no_timestamp $handoff/$::env(DESIGN_NAME)_$mode.sdc
 }
 
 # The model adds the source latency of its clocks to every arc.
 set_clock_latency -source 0 [all_clocks]
 
 # TIMING VIEW
-write_timing_model -library_name ${::env(DESIGN_NAME)}_$corner \
-  -cell_name $::env(DESIGN_NAME) $handoff/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $view -cell_name $::env(DESIGN_NAME) $handoff/$view.lib
 
 # ABSTRACT, NETLIST, LAYOUT AND PARASITICS
-# These do not depend on the corner and are written once, with the first.
-if {$corner eq [lindex $::env(HANDOFF_CORNERS) 0]} {
+# These do not depend on the mode or corner and are written once, with the
+# first view.
+if {$::env(HANDOFF_VIEW) eq [lindex $::env(HANDOFF_VIEWS) 0]} {
   write_abstract_lef -bloat_occupied_layers $handoff/$::env(DESIGN_NAME).lef
   file copy -force $results/final.v $handoff/$::env(DESIGN_NAME).v
   file copy -force $results/final.spef $handoff/$::env(DESIGN_NAME).spef
