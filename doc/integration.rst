@@ -102,6 +102,17 @@ input and output delays are 0 ps. Every input is assumed driven by a
      - 3.0 ns
      - ``clk`` at 10 ns
 
+The block uses the rest of each cycle. The table below gives, for each port
+group, the worst slack that is left between the port and its first or last
+register against these budgets, so a neighbour can see how much more of the
+cycle the block could give up. Setup is at SS and hold at FF, on the
+database, libraries and parasitics of one whole sign-off run, in each mode.
+Hold slack here includes the 8 ps hold uncertainty, and the resets are
+false paths for hold.
+
+.. port slack table: written by scripts/port_slack.py, do not edit by hand
+.. end of port slack table
+
 
 Clocking
 --------
@@ -164,7 +175,7 @@ in the LEF of the hand-off.
      - from top to bottom, ``fetch0_*``, ``fetch1_*``, ``fetch_ready``, then ``clk`` at mid-height, then ``pred0_*`` and ``pred1_*``, each bus in bit order
    * - north
      - M5, M7
-     - the 576 bits of ``line_in_*`` in bit order from west to east, over x = 125 to 200 um of the first outline, east of the crossbar
+     - the 576 bits of ``line_in_*`` in bit order from west to east (``line_in_valid``, ``line_in_addr``, ``line_in_entry``, ``line_in_exit``, ``line_in_data``), from x = 155.964 to 211.152 um of the frozen outline, east of the crossbar
    * - south
      - M5, M7
      - ``line_out_*`` at the same x positions and in the same bit order as ``line_in_*``
@@ -173,8 +184,13 @@ in the LEF of the hand-off.
      - from top to bottom, ``upd_*``, then the AXI4-Lite ports, then ``axi_clk_phase``, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``
 
 The west edge has 398 signal pins, the north and south edges 576 each and the
-east edge 255. The outline is fixed at RTL freeze from the synthesized area,
-so the x range of the line bus moves with its width.
+east edge 255. The line bus pins alternate between M5 and M7, each on its
+layer's track grid, so adjacent bits are 0.084 or 0.108 um apart and the
+pitch on one layer is 0.192 um. The data bits run from x = 162.108 to
+211.152 um. The exact position, layer and width of every pin are in the pin
+order files of the hand-off views, one file per edge, which ``make handoff``
+writes from the final database and the floorplan check holds to the same x
+and layer for ``line_in_*`` and ``line_out_*`` bit by bit.
 
 
 Power
@@ -199,7 +215,10 @@ block's M9 pins must therefore fit in the chip's total allowance less these
 Hand-off
 --------
 
-``make handoff`` builds the views from the routed database of the block:
+``make handoff`` builds the views from the routed database of the block.
+The abstract, the timing views and the pin order files are also kept in the
+repository under ``views/`` (``make views`` copies them there), and every
+whole sign-off run checks that they equal the ones it rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +231,9 @@ Hand-off
    * - LEF
      - abstract with the outline, every pin with its layer and coordinates, the supply pins on M9, and obstructions on the layers that the block uses
    * - Liberty
-     - timing model of the ports, one file per corner (SS, TT and FF), each written in a session of its own
+     - timing model of the ports, one file per mode and corner (``func`` at SS, TT and FF, ``shift`` at SS and FF), each written in a session of its own
+   * - pin order
+     - one file per edge, every pin in order along it with its layer, coordinate, width, bus and bit
    * - netlist
      - Verilog netlist of the routed block, with its scan chains
    * - SPEF

@@ -159,17 +159,40 @@ def check_pins(report, block, settings):
         centres[name] = ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2, layer)
     report.check("pin_edges", not wrong_edge, "every pin on its edge" if not wrong_edge else ", ".join(wrong_edge[:10]))
     report.check("pin_layers", not wrong_layer, "signal pins on the edge layers" if not wrong_layer else ", ".join(wrong_layer[:10]))
-    moved = [name for name in centres if name.startswith("line_in_")
-             and centres.get(name.replace("line_in_", "line_out_"), (None,))[0::2] != centres[name][0::2]]
-    count = sum(1 for name in centres if name.startswith("line_in_"))
-    report.check("line_bus", count > 0 and not moved,
-                 f"{count} line_out pins at the x and layer of their line_in bits" if not moved else ", ".join(moved[:10]))
     clock_y = centres.get("clk", (0, 0))[1]
     middle = (die.yMin() + die.yMax()) / 2
     report.check("clock_pin", abs(clock_y - middle) <= block.getDbUnitsPerMicron(),
                  f"clk {microns(block, clock_y - middle):+.3f} um from mid-height")
     wanted = settings["SUPPLY_PIN_LAYER"]
     report.check("supply_pins", bool(supply) and set(supply) == {wanted}, f"supply pins on {', '.join(sorted(set(supply)))}")
+
+
+def check_line_bus(report, block, stage):
+    sides = {"in": {}, "out": {}}
+    faults = []
+    for term in block.getBTerms():
+        match = re.fullmatch(r"line_(in|out)_(\w+?)(\[\d+\])?", term.getName())
+        if not match:
+            continue
+        boxes = pin_boxes(term)
+        if len(boxes) != 1:
+            faults.append(f"{term.getName()} has {len(boxes)} pin shapes")
+            continue
+        box = boxes[0]
+        key = match.group(2) + (match.group(3) or "")
+        sides[match.group(1)][key] = ((box.xMin() + box.xMax()) // 2, box.getTechLayer().getName())
+
+    for key in sorted(sides["in"].keys() | sides["out"].keys()):
+        north, south = sides["in"].get(key), sides["out"].get(key)
+        if north is None or south is None:
+            faults.append(f"line_{'out' if north else 'in'}_{key} missing")
+        elif north != south:
+            faults.append(f"line_out_{key} at x {microns(block, south[0]):.3f} um on {south[1]}, "
+                          f"line_in_{key} at {microns(block, north[0]):.3f} um on {north[1]}")
+    buses = {re.sub(r"\[\d+\]$", "", key) for key in sides["in"]}
+    report.check(f"line_bus_{stage}", bool(sides["in"]) and not faults,
+                 f"{len(sides['in'])} bits of {len(buses)} buses, each line_out bit at the x and layer of its line_in bit"
+                 if not faults else f"{len(faults)} faults: " + "; ".join(faults[:6]))
 
 
 def wire_layers(wire):
@@ -291,7 +314,7 @@ def check_flavours(report, block, settings):
 def main():
     parser = argparse.ArgumentParser(description="Hold the floorplan and the placed design to the flow's settings.")
     parser.add_argument("--settings", default="flow/config.mk")
-    parser.add_argument("--floorplan", help="database after the floorplan, default RESULTS_DIR/2_floorplan.odb")
+    parser.add_argument("--floorplan", help="database after the floorplan and the pins, default RESULTS_DIR/2_pins.odb")
     parser.add_argument("--placed", help="placed or routed database, default RESULTS_DIR/5_scan.odb")
     parser.add_argument("overrides", nargs="*", help="NAME=VALUE settings that replace the file's")
     arguments = parser.parse_args()
@@ -299,13 +322,15 @@ def main():
     results = settings.get("RESULTS_DIR", "build/btb")
     report = Report()
 
-    floorplan = load(arguments.floorplan or f"{results}/2_floorplan.odb")
+    floorplan = load(arguments.floorplan or f"{results}/2_pins.odb")
     check_outline(report, floorplan, settings)
+    check_line_bus(report, floorplan, "floorplan")
 
     placed = load(arguments.placed or f"{results}/5_scan.odb")
     check_macros(report, placed, settings)
     check_keepouts(report, placed, settings)
     check_pins(report, placed, settings)
+    check_line_bus(report, placed, "placed")
     check_layers(report, placed, settings)
     check_chains(report, placed, settings)
     check_flavours(report, placed, settings)

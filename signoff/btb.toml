@@ -50,3 +50,58 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after global placement"
+
+# COMMITTED VIEWS
+# make views copies the hand-off views into views/.
+[[rebuilt]]
+committed = "views/btb.lef"
+built = "build/btb/handoff/btb.lef"
+
+[[rebuilt]]
+committed = "views/btb_*.lib"
+built = "build/btb/handoff/btb_*.lib"
+
+[[rebuilt]]
+committed = "views/pins/*.csv"
+built = "build/btb/handoff/pins/*.csv"
+
+# PROJECT FAULTS
+[[fault]]
+patch = "tests/cases/fault_late_group.patch"
+fails = "bench:test=latency"
+
+[[fault]]
+patch = "tests/cases/fault_line_two_cycles.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_shadow_read_idle.patch"
+fails = "bench"
+
+[[fault]]
+name = "line_pins_swapped"
+build = "openroad -python -no_splash tests/cases/fault_floorplan.py build/btb/final.odb build/btb/final.odb swap"
+command = "openroad -python -no_splash flow/check_floorplan.py --placed build/btb/final.odb"
+says = "FAIL line_bus_placed"
+needs = ["build/btb/final.odb", "build/btb/2_pins.odb"]
+
+[[fault]]
+name = "line_pin_on_east_edge"
+build = "openroad -python -no_splash tests/cases/fault_floorplan.py build/btb/final.odb build/btb/final.odb move"
+command = "openroad -python -no_splash flow/check_floorplan.py --placed build/btb/final.odb"
+says = "FAIL pin_edges: line_in_data[0]"
+needs = ["build/btb/final.odb", "build/btb/2_pins.odb"]
+
+[[fault]]
+name = "macro_faces_away"
+build = "openroad -python -no_splash tests/cases/fault_floorplan.py build/btb/final.odb build/btb/final.odb flip"
+command = "openroad -python -no_splash flow/check_floorplan.py --placed build/btb/final.odb"
+says = "FAIL orientation_north"
+needs = ["build/btb/final.odb", "build/btb/2_pins.odb"]
+
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 tests/cases/fault_scan_chain.py build/btb/final.v build/btb/final.v"
+command = "python3 scripts/scan_flush.py build/btb/final.v"
+says = "SCAN FLUSH FAIL"
+needs = ["build/btb/final.v"]
