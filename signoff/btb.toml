@@ -68,7 +68,7 @@ built = "build/btb/handoff/pins/*.csv"
 # PROJECT FAULTS
 [[fault]]
 patch = "tests/cases/fault_late_group.patch"
-fails = "bench:test=latency"
+fails = "bench:run/test=latency"
 
 [[fault]]
 patch = "tests/cases/fault_line_two_cycles.patch"
