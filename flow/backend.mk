@@ -21,6 +21,10 @@ export HOLD_CELLS = HB*_ASAP7_75t_R
 # 40% of their tracks and M6 and M7 at 15% and 5%. More of M2 and M3 is
 # kept for pin access in detailed routing, and longer wires go up.
 export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15
+# The routed extraction read slews up to 4% above the global-route
+# estimate on long nets of many loads (324 ps against the 320 ps limit at
+# SS), which no threshold swap after routing could mend.
+export GRT_SLEW_MARGIN_PCT = 10
 export GRT_SETUP_MARGIN_PS = 0
 export GRT_SETUP_TNS_PERCENT = 0
 # The routed and extracted hold slack at FF came out up to 5.4 ps below the
@@ -51,7 +55,7 @@ export ECO_HOLD_MARGIN_PS = 9
 export HANDOFF_VIEWS = func_SS func_TT func_FF shift_SS shift_FF
 
 CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER CTS_MACRO_RADIUS CTS_SETUP_MARGIN_PS CTS_SETUP_TNS_PERCENT CTS_HOLD_MARGIN_PS CTS_SHIFT_HOLD_MARGIN_PS HOLD_CELLS
-GRT_SETTINGS := GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN_PS GRT_SETUP_TNS_PERCENT GRT_HOLD_MARGIN_PS HOLD_CELLS
+GRT_SETTINGS := GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN_PCT GRT_SETUP_MARGIN_PS GRT_SETUP_TNS_PERCENT GRT_HOLD_MARGIN_PS HOLD_CELLS
 DRT_SETTINGS := DECAP_CELLS FILL_CELLS DRT_END_ITERATION
 ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
 FINISH_SETTINGS := FILL_CELLS

@@ -67,30 +67,56 @@ proc slvt_twin {master} {
   return ${cell}_ASAP7_75t_SL
 }
 
-set report [open $results/logs/9_eco_electrical.txt]
-set section ""
-set slow_pins {}
-foreach line [split [read $report] "\n"] {
-  if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
-  if {$section eq "slew" && [regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
-    lappend slow_pins $name
-  }
-}
-close $report
-
-set swapped 0
-foreach name $slow_pins {
-  set net [get_nets -of_objects [get_pins $name]]
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set cell [get_cells -of_objects $driver]
-    set twin [slvt_twin [get_property $cell ref_name]]
-    if {$twin ne ""} {
-      replace_cell $cell $twin
-      incr swapped
+proc slow_pins {} {
+  set report [open $::results/logs/9_eco_electrical.txt]
+  set section ""
+  set pins {}
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
+    if {$section eq "slew" && [regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+      lappend pins $name
     }
   }
+  close $report
+  return $pins
 }
-puts "ECO $swapped slew drivers swapped to SLVT"
+
+proc driver_cells {net} {
+  lmap pin [get_pins -quiet -of_objects $net -filter "direction == output"] {get_cells -of_objects $pin}
+}
+
+# A driver that is SLVT already gets a sharper input edge instead, from the
+# drivers of its inputs.
+set swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+  set chosen {}
+  foreach name [slow_pins] {
+    foreach cell [driver_cells [get_nets -of_objects [get_pins $name]]] {
+      if {[slvt_twin [get_property $cell ref_name]] ne ""} {
+        dict set chosen [get_full_name $cell] 1
+        continue
+      }
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        foreach upstream [driver_cells [get_nets -of_objects $input]] {
+          if {[slvt_twin [get_property $upstream ref_name]] ne ""} {
+            dict set chosen [get_full_name $upstream] 1
+          }
+        }
+      }
+    }
+  }
+  if {![dict size $chosen]} break
+  foreach name [dict keys $chosen] {
+    set cell [get_cells $name]
+    replace_cell $cell [slvt_twin [get_property $cell ref_name]]
+  }
+  incr swapped [dict size $chosen]
+  foreach corner {ss ff} {
+    read_spef -corner $corner $results/9_drt.spef
+  }
+  report_corners "after slew round $round"
+}
+puts "ECO $swapped drivers swapped to SLVT for slew"
 
 # SETUP
 # Only threshold swaps are allowed, so that every cell keeps its place and

@@ -53,7 +53,7 @@ report_corners "after routing"
 # ELECTRICAL AND TIMING REPAIR
 # Each repair moves cells, so the moved nets are routed again around the
 # legalization.
-repair_design
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/logs/8_grt_congestion_design.rpt
