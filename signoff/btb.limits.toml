@@ -93,3 +93,23 @@ min = 2.0
 [[goal]]
 figure = "bench_writes_per_cycle"
 min = 1.0
+
+# DECODE RATE
+# A line takes 64 / DECODE_POSITIONS cycles in the shadow decoder.
+[[goal]]
+figure = "decode_position_cycles"
+value = "bench_decode_cycles_per_line * bench_decode_positions"
+max = 64
+
+# OUTLINE
+# Fixed at RTL freeze from the synthesized area at 52% starting
+# utilization, 1.2 times as wide as tall.
+[[goal]]
+figure = "die_area_um2"
+max = 45310
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.19
+max = 1.21
