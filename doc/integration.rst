@@ -111,6 +111,68 @@ Hold slack here includes the 8 ps hold uncertainty, and the resets are
 false paths for hold.
 
 .. port slack table: written by scripts/port_slack.py, do not edit by hand
+
+Worst slack in ps from the fourth full sign-off run (commit ``e64f463``, the routed database of ``ecab03f``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - func setup at SS
+     - func hold at FF
+     - shift setup at SS
+     - shift hold at FF
+   * - ``fetch*`` inputs
+     - 369.0
+     - 19.1
+     - 6648.3
+     - 19.0
+   * - ``fetch_ready``, ``pred*``
+     - 79.0
+     - 38.6
+     - 6412.7
+     - 38.7
+   * - ``line_in_*``
+     - 258.0
+     - 11.3
+     - 6592.3
+     - 11.2
+   * - ``line_out_*``
+     - 124.4
+     - 59.6
+     - 6458.1
+     - 59.7
+   * - ``upd_*`` inputs
+     - 19.4
+     - 16.5
+     - 6518.7
+     - 16.4
+   * - ``upd_ready``
+     - 118.3
+     - 84.2
+     - 6617.1
+     - 84.3
+   * - AXI4-Lite inputs
+     - 387.9
+     - 17.2
+     - 6058.6
+     - 46.4
+   * - AXI4-Lite outputs
+     - 930.3
+     - 46.9
+     - 6788.4
+     - 1.6
+   * - ``rst_n``, ``axi_rst_n``, ``axi_clk_phase``, ``scan_en``, ``scan_in*``
+     - 142.5
+     - 12.2
+     - 6586.8
+     - 12.1
+   * - ``scan_out*``
+     - 280.1
+     - 51.3
+     - 6723.8
+     - 51.4
+
 .. end of port slack table
 
 
@@ -135,12 +197,16 @@ so the AXI clock runs through either reset as long as ``clk`` and
 In scan shift, ``scan_en`` holds every clock gate in the block open, and both
 domains shift on ``clk`` at 10 ns.
 
-The block meets hold alone with little margin: +6.1 ps at FF in the
-functional mode (line bus inputs to the line register) and +1.2 ps at FF in
-shift (AXI read data registers to their ports) in the third full sign-off
-run, and +2.9 ps and +0.7 ps in its rebuild from a clean checkout. The chip's
-clock to the block and its budgets on these ports must not take more than
-that.
+In the fourth full sign-off run (commit ``e64f463``) the block meets hold at
+FF by +11.3 ps in the functional mode (line bus inputs to the line
+register), 8 ps of hold uncertainty included. In shift the margin is only
++1.6 ps, on the AXI read data registers to their ports, whose clock branch
+reaches them about 46 ps before the core registers that the shift budgets
+count from. The chip's scan clock to the block and its hold budget on the
+AXI outputs in shift must not take more than that. The block has not yet
+been rebuilt from a clean checkout with this flow, so the spread of a
+rebuild is not measured for these figures. The tree and global-route stages
+repeat exactly, and the previous rebuild moved hold by up to 3.2 ps.
 
 
 Resets

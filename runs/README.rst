@@ -4,7 +4,7 @@ Runs
 Every run that decided something, with the stage it reached. Timing is at SS
 with 5% derates (10% on the SRAMs) and 33 ps setup uncertainty, and hold is at
 FF. From the first full sign-off run on, the figures are sign-off's, and
-``runs/signoff.csv`` holds the figures that the third run recorded with
+``runs/signoff.csv`` holds the figures that the fourth run recorded with
 ``--record``.
 Placed figures are with ideal clocks. A dash means that the stage was not
 reached.
@@ -142,3 +142,33 @@ reached.
      - 0
      - 12,981 cells, 11,798 macros
      - First full sign-off run and the ECO stage
+   * - tree and global route twice from one placement, side by side
+     - ``ce079cb``
+     - global route, both builds byte for byte equal
+     - -32.8
+     - -1.587
+     - 14.7
+     - 0
+     - --
+     - 108,291 cells
+     - Hold in both modes and a repeatable rebuild
+   * - first routed run with shift repair, ECO on the flow's extraction
+     - ``ce079cb``
+     - ECO, figures on the flow's own extraction, 11 pins over the slew limit by up to 4.4 ps
+     - +10.0
+     - 0
+     - 12.4
+     - 0
+     - 0
+     - --
+     - Hold in both modes and a repeatable rebuild
+   * - fourth full sign-off run, slew margin at global route
+     - ``e64f463``
+     - sign-off, SIGNOFF PASS, own checks passed
+     - +10.2
+     - 0
+     - 11.3 (1.6 in shift)
+     - 0
+     - 0
+     - 13,764 cells, 11,798 macros
+     - Hold in both modes and a repeatable rebuild
