@@ -221,6 +221,20 @@ or the AXI branch has to land at the core registers' mean, which would
 remove the cause. Both change every database from the tree on, and were
 not tried in this run.
 
+A smaller step was tried on a copy of this routed database and not kept.
+The ECO session was given the shift check of the AXI outputs against the
+core registers at FF, and its hold pass was allowed to swap a launching
+flop where the flop keeps both margins at its own inputs. It swapped 31 AXI
+output flops from LVT to RVT in three passes and raised the session's view
+of that hold from -2.6 to -0.9 ps (sign-off reads it about 4 ps higher), so
+about +3.5 ps would remain, still short of +5 ps:
+
+.. code-block:: text
+
+   ECO after setup repair, ff: setup WNS 210.0 TNS 0.0, hold WNS -2.6 TNS -6.3 ps
+   ECO after hold pass 1, 22 swaps, ff: setup WNS 210.0 TNS 0.0, hold WNS -0.8 TNS -1.2 ps
+   ECO after hold pass 3, 1 swaps, ff: setup WNS 210.0 TNS 0.0, hold WNS -0.9 TNS -0.9 ps
+
 Not done in this round: ``make signoff`` from a clean checkout of the flow
 that made this run, so the rebuild's spread of these figures is not
 measured yet. The tree and global-route stages are shown to repeat byte for
