@@ -235,7 +235,15 @@ about +3.5 ps would remain, still short of +5 ps:
    ECO after hold pass 1, 22 swaps, ff: setup WNS 210.0 TNS 0.0, hold WNS -0.8 TNS -1.2 ps
    ECO after hold pass 3, 1 swaps, ff: setup WNS 210.0 TNS 0.0, hold WNS -0.9 TNS -0.9 ps
 
+Detailed routing and the ECO stage were then run a second time from this
+run's global-route database, in a copy of the checkout at 8 threads, with
+nothing else running. The second ``9_drt.odb`` was byte for byte equal to
+the first, with the same violation count and wire length at every
+iteration (30,722 markers and 771,053 um after the first pass). The
+extraction differed only in the date line of the SPEF, and the ECO chose
+the same 114 swaps and wrote a byte-equal ``9_eco.odb``.
+
 Not done in this round: ``make signoff`` from a clean checkout of the flow
-that made this run, so the rebuild's spread of these figures is not
-measured yet. The tree and global-route stages are shown to repeat byte for
-byte above; detailed routing and the ECO were not run twice.
+that made this run, so the sign-off figures of a rebuild are not measured
+yet. Every stage from the tree to the ECO is now shown to repeat byte for
+byte from one placement, and placement repeated in the earlier rebuild.

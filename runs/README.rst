@@ -172,3 +172,13 @@ reached.
      - 0
      - 13,764 cells, 11,798 macros
      - Hold in both modes and a repeatable rebuild
+   * - detailed route and ECO again from the fourth run's global route
+     - ``e64f463``
+     - ECO, ``9_drt.odb`` and ``9_eco.odb`` byte for byte equal to the fourth run's
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - Hold in both modes and a repeatable rebuild
