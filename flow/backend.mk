@@ -44,12 +44,18 @@ export FILL_CELLS = $(call flavours,FILLER FILLERxp5)
 export DRT_END_ITERATION = 30
 
 # ECO
-# The routed database is repaired on its extracted wires, by threshold
-# swaps only, so no net is routed again.
+# The routed database is repaired on its extracted wires, first by
+# threshold swaps, which route no net again, then by delay cells for hold.
 export ECO_SETUP_MARGIN_PS = 10
-# Ports read up to 2.8 ps less hold in sign-off than on the flow's own
-# extraction, so the ECO aims 4 ps above the 5 ps goal.
+# Read after the parasitics, the flow's hold at FF equals sign-off's. The
+# ECO aims 4 ps above the 5 ps goal, for the chip's flat timing.
 export ECO_HOLD_MARGIN_PS = 9
+# The flow's sessions left the registers behind the AXI clock gate
+# unclocked in shift, so the AXI read data ports reached the routed block
+# with +1.6 ps of hold at FF. Delay cells are added there after routing, in
+# front of each output buffer, and the block is routed again.
+export ECO_HOLD_MODE = shift
+export ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R
 
 # HAND-OFF
 export HANDOFF_VIEWS = func_SS func_TT func_FF shift_SS shift_FF
@@ -57,7 +63,7 @@ export HANDOFF_VIEWS = func_SS func_TT func_FF shift_SS shift_FF
 CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER CTS_MACRO_RADIUS CTS_SETUP_MARGIN_PS CTS_SETUP_TNS_PERCENT CTS_HOLD_MARGIN_PS CTS_SHIFT_HOLD_MARGIN_PS HOLD_CELLS
 GRT_SETTINGS := GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN_PCT GRT_SETUP_MARGIN_PS GRT_SETUP_TNS_PERCENT GRT_HOLD_MARGIN_PS HOLD_CELLS
 DRT_SETTINGS := DECAP_CELLS FILL_CELLS DRT_END_ITERATION
-ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
+ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_MODE ECO_HOLD_CELL DRT_END_ITERATION
 FINISH_SETTINGS := FILL_CELLS
 HANDOFF_SETTINGS := HANDOFF_VIEWS
 BACKEND_COMMON := flow/config.mk flow/libraries.tcl constraints/func.sdc constraints/environment.tcl
@@ -72,13 +78,13 @@ $(R)/grt.key: $(R)/cts.key FORCE
 $(R)/drt.key: $(R)/grt.key FORCE
 	$(call make_key,$(DRT_SETTINGS),$< $(BACKEND_COMMON) flow/drt.tcl)
 $(R)/eco.key: $(R)/drt.key FORCE
-	$(call make_key,$(ECO_SETTINGS),$< $(BACKEND_COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_apply.tcl)
+	$(call make_key,$(ECO_SETTINGS),$< $(BACKEND_COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_apply.tcl constraints/shift.sdc flow/icg_libraries.tcl flow/eco_hold.tcl)
 $(R)/finish.key: $(R)/eco.key FORCE
 	$(call make_key,$(FINISH_SETTINGS),$< $(BACKEND_COMMON) flow/finish.tcl)
 $(R)/gds.key: $(R)/finish.key FORCE
 	$(call make_key,,$< flow/gds.py)
 $(R)/handoff.key: $(R)/gds.key FORCE
-	$(call make_key,$(HANDOFF_SETTINGS),$< $(BACKEND_COMMON) constraints/shift.sdc flow/handoff.tcl)
+	$(call make_key,$(HANDOFF_SETTINGS),$< $(BACKEND_COMMON) constraints/shift.sdc flow/icg_libraries.tcl flow/handoff.tcl)
 $(R)/picture.key: $(R)/finish.key FORCE
 	$(call make_key,,$< flow/picture.tcl)
 
@@ -97,6 +103,7 @@ $(R)/9_eco.odb: $(R)/eco.key $(R)/9_drt.odb
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOG)/9_eco_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/9_eco.log
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOG)/9_eco_apply.log
+	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOG)/9_eco_hold.log
 
 # The final stage also writes final.def, final.v and final.spef. The
 # sign-off configuration reads the database as final.odb.

@@ -19,6 +19,15 @@ foreach corner {ss ff} {
 }
 
 read_db $results/9_drt.odb
+
+# EXTRACTED PARASITICS
+# The port delays refer to the register nearest the mean clock arrival,
+# which is chosen when the constraints are read. Read before the
+# parasitics, the choice was made on a tree without wires, and port hold
+# read up to 2.8 ps above sign-off's.
+foreach corner {ss ff} {
+  read_spef -corner $corner $results/9_drt.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -41,10 +50,6 @@ proc report_corners {label} {
   puts "ECO $label: $violations slew, capacitance and fanout violations"
 }
 
-# EXTRACTED PARASITICS
-foreach corner {ss ff} {
-  read_spef -corner $corner $results/9_drt.spef
-}
 report_corners "before repair"
 
 # SLEW

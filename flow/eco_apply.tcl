@@ -49,4 +49,4 @@ if {[routed_nets] != $routed} {
 }
 puts "ECO $count cells swapped, $routed routed nets kept"
 
-write_db $results/9_eco.odb
+write_db $results/9_eco_swapped.odb

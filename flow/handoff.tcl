@@ -15,9 +15,8 @@ read_lef $::env(LEF_DIR)/asap7_tech_1x_201209.lef
 foreach lef [concat [cell_lefs $::env(PLACE_VTS)] [macro_lefs]] {
   read_lef $lef
 }
-foreach lib [concat [cell_libraries $::env(PLACE_VTS) $corner] [macro_libraries]] {
-  read_liberty $lib
-}
+source flow/icg_libraries.tcl
+read_cell_libraries $::env(PLACE_VTS) $corner $results/lib_icg/$::env(HANDOFF_VIEW)
 read_db $results/10_final.odb
 
 # CONSTRAINTS
@@ -39,9 +38,11 @@ set copy [open $handoff/${mode}_no_drivers_$corner.sdc w]
 puts -nonewline $copy $text
 close $copy
 
+# The parasitics come before the constraints, so that the port delays refer
+# to the register nearest the mean clock arrival on the extracted tree.
+read_spef $results/final.spef
 set ::clock_tree_built 1
 read_sdc $handoff/${mode}_no_drivers_$corner.sdc
-read_spef $results/final.spef
 if {$corner eq "SS"} {
   write_sdc -no_timestamp $handoff/$::env(DESIGN_NAME)_$mode.sdc
 }

@@ -182,3 +182,23 @@ reached.
      - 0
      - --
      - Hold in both modes and a repeatable rebuild
+   * - make signoff from a clean checkout, release 1.0
+     - ``97b36a9``
+     - sign-off, SIGNOFF PASS, own checks passed, databases byte for byte equal to the fourth run's
+     - +10.2
+     - 0
+     - 11.3 (1.6 in shift)
+     - 0
+     - 0
+     - 13,764 cells, 11,798 macros
+     - Shift hold by ECO, and release 1.0
+   * - ECO hold cells, incremental detailed route
+     - after ``97b36a9``
+     - ECO, stopped twice on DRT-1231 (pins of untouched scan nets), a third attempt stopped by us
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - 35 cells added
+     - Shift hold by ECO, and release 1.0
