@@ -112,7 +112,7 @@ false paths for hold.
 
 .. port slack table: written by scripts/port_slack.py, do not edit by hand
 
-Worst slack in ps from the fourth full sign-off run (commit ``e64f463``, the routed database of ``ecab03f``).
+Worst slack in ps from the fifth full sign-off run (commit ``a335878``, the routed database of ``63294e0``).
 
 .. list-table::
    :header-rows: 1
@@ -123,55 +123,55 @@ Worst slack in ps from the fourth full sign-off run (commit ``e64f463``, the rou
      - shift setup at SS
      - shift hold at FF
    * - ``fetch*`` inputs
-     - 369.0
-     - 19.1
-     - 6648.3
-     - 19.0
+     - 370.1
+     - 19.6
+     - 6649.2
+     - 19.3
    * - ``fetch_ready``, ``pred*``
-     - 79.0
+     - 77.7
+     - 38.4
+     - 6411.6
      - 38.6
-     - 6412.7
-     - 38.7
    * - ``line_in_*``
-     - 258.0
-     - 11.3
-     - 6592.3
-     - 11.2
+     - 258.8
+     - 10.3
+     - 6592.9
+     - 10.0
    * - ``line_out_*``
-     - 124.4
-     - 59.6
-     - 6458.1
+     - 123.7
+     - 59.5
+     - 6457.6
      - 59.7
    * - ``upd_*`` inputs
-     - 19.4
-     - 16.5
-     - 6518.7
-     - 16.4
+     - 19.3
+     - 17.0
+     - 6518.5
+     - 16.7
    * - ``upd_ready``
-     - 118.3
+     - 118.8
+     - 83.9
+     - 6617.6
      - 84.2
-     - 6617.1
-     - 84.3
    * - AXI4-Lite inputs
-     - 387.9
-     - 17.2
-     - 6058.6
-     - 46.4
+     - 384.2
+     - 17.0
+     - 6055.0
+     - 46.1
    * - AXI4-Lite outputs
-     - 930.3
-     - 46.9
-     - 6788.4
-     - 1.6
+     - 826.5
+     - 54.5
+     - 6684.8
+     - 9.3
    * - ``rst_n``, ``axi_rst_n``, ``axi_clk_phase``, ``scan_en``, ``scan_in*``
-     - 142.5
-     - 12.2
-     - 6586.8
-     - 12.1
+     - 141.2
+     - 11.9
+     - 6585.4
+     - 11.6
    * - ``scan_out*``
-     - 280.1
-     - 51.3
-     - 6723.8
-     - 51.4
+     - 280.4
+     - 50.8
+     - 6724.3
+     - 51.0
 
 .. end of port slack table
 
@@ -197,16 +197,18 @@ so the AXI clock runs through either reset as long as ``clk`` and
 In scan shift, ``scan_en`` holds every clock gate in the block open, and both
 domains shift on ``clk`` at 10 ns.
 
-In the fourth full sign-off run (commit ``e64f463``) the block meets hold at
-FF by +11.3 ps in the functional mode (line bus inputs to the line
-register), 8 ps of hold uncertainty included. In shift the margin is only
-+1.6 ps, on the AXI read data registers to their ports, whose clock branch
-reaches them about 46 ps before the core registers that the shift budgets
-count from. The chip's scan clock to the block and its hold budget on the
-AXI outputs in shift must not take more than that. The block has not yet
-been rebuilt from a clean checkout with this flow. Every stage from the
-clock tree to the ECO gave byte-equal databases when run twice from one
-placement, so a rebuild is expected to repeat these figures.
+In the fifth full sign-off run (commit ``a335878`` (the routed database of ``63294e0``)) the block meets hold at
+FF by +10.3 ps in the functional mode and by +9.3 ps in shift, 8 ps of
+hold uncertainty included. In shift the AXI registers are clocked about
+46 ps before the core registers that the shift budgets count from, and a
+delay cell in front of each AXI output buffer that needed one keeps their
+ports above 9 ps on the flow's extraction. The chip's scan clock to the
+block and its hold budget on the AXI outputs in shift must not take more
+than the margin in the table above. Release 1.0 (commit ``97b36a9``), rebuilt
+from a clean checkout to the same figures, meets hold by +11.3 ps in func
+and +1.6 ps in shift. Flat timing at the top read hold inside blocks 4 to
+6 ps worse than the block alone on this kit, which the shift figure of
+release 1.0 does not cover.
 
 
 Resets

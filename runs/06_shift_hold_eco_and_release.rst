@@ -68,10 +68,61 @@ condition and the constraints before the parasitics. Changing them changes
 every database from the tree on, and is left for the next run of those
 stages.
 
-Routing the ECO incrementally
------------------------------
+Routing the ECO
+---------------
 
-RUNS_ROUTING
+The detailed router works incrementally when the nets of a database keep
+their wires: for its first three passes it routes only the nets without
+wires, and treats the others as fixed. On a copy of the fourth run's routed
+database and then in the flow, the 35 new cells and their nets went through
+legalization and incremental global routing cleanly (35 cells moved, at
+most 2.7 um), and the first pass found no violation in its first 20% of the
+block. Each attempt then stopped on a pin of a net that no edit had touched:
+
+.. code-block:: text
+
+   Completing 90% with 42 violations.
+   [ERROR DRT-1231] Pin write_port.valid_table\[2992\]$_DFFE_PP_/SE does not have access point
+
+   (second attempt, with that net's wires removed too)
+   [INFO DRT-0199]   Number of violations = 60.
+   [INFO DRT-0199]   Number of violations = 38.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin write_port.valid_table\[4084\]$_DFFE_PP_/SI does not have access point
+
+Both are scan pins of the valid table, the first 149 um from the nearest new
+cell. Each attempt held 36 GB and took 15 to 30 minutes, and the first
+attempt inside the flow was lost when the machine ran out of memory beside
+a sign-off run. We stopped a third attempt and changed the ECO to route the
+whole block again from its guides: incremental global routing gives the
+changed nets new guides, every other net keeps those of the global-route
+stage, and every signal wire is removed before detailed routing. Compared
+with the first ECO attempt of the earlier record, which restarted on the
+whole block and did not converge, the difference is that the fill stays
+where it was and only 35 cells and their nets change.
+
+The ECO stage of commit ``63294e0`` took 68 minutes, 52 of them in the
+detailed router (37.7 GB at its peak), which left no violation:
+
+.. code-block:: text
+
+   ECO before repair, ff: setup WNS 214.9 TNS 0.0, hold WNS 11.3 TNS 0.0 ps
+   ECO after setup repair, ss: setup WNS 10.2 TNS 0.0, hold WNS 27.4 TNS 0.0 ps
+   ECO 114 swaps chosen
+   ECO hold shift before insertion: hold WNS 1.6 ps
+   ECO hold pass 1: 34 cells, hold WNS 8.8 ps
+   ECO hold pass 2: 1 cells, hold WNS 9.3 ps
+   ECO hold 110187 nets to route again
+   ECO hold 0 violations remain
+   ECO hold shift after routing: hold WNS 8.9 ps
+   FINAL ss: setup WNS 7.5 TNS 0.0, hold WNS 27.1 TNS 0.0 ps
+   FINAL ff: setup WNS 210.8 TNS 0.0, hold WNS 12.6 TNS 0.0 ps
+
+The functional hold at FF before repair (+11.3 ps) is now sign-off's own
+figure for the fourth run's database. With the constraints read first, the
+ECO stage of the clean rebuild read +12.6 ps on the same database. The final
+stage still reads them first, and its +12.6 ps above is read that way. The second detailed route cost 2.7 ps of
+setup at SS (+10.2 to +7.5 ps on the flow's extraction).
 
 Clean rebuild of the fourth run's flow
 --------------------------------------
@@ -98,4 +149,54 @@ final stages, and the final netlist, were byte for byte equal to those of
 the build that the fourth run signed off. The final SPEF differed only in
 its date line.
 
-RUNS_WHOLE
+Fifth whole run
+---------------
+
+``signoff run signoff/btb.toml -j 8 --record`` on commit ``a335878`` (the
+routed database of ``63294e0`` and its views) took 26 minutes and passed,
+and the floorplan check, the scan flush and the reset simulation passed on
+the same database:
+
+.. code-block:: text
+
+   SIGNOFF PASS btb: 30 passed; not applicable: frozen, antenna, levels, record
+   setup_slack_ns=0.007506 hold_slack_ns=0.009273 power_mw=144.2 wire_length_um=7.6804e+05
+   Endpoint: axi_bvalid (output port clocked by clk)      +9.3 ps (shift, FF)
+   PASS slvt_share: 4932 SLVT of 108335 logic cells (4.6%), limit 35%
+   SCAN FLUSH PASS: 8 of 8 chains shift correctly
+   RESET X PASS: 31 control outputs known after release
+
+Sign-off read the shift hold 0.4 ps above the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth run and release 1.0
+     - fifth run
+   * - setup WNS at SS (func)
+     - +10.2 ps
+     - +7.5 ps
+   * - hold WNS at FF, func
+     - +11.3 ps
+     - +10.3 ps
+   * - hold WNS at FF, shift
+     - +1.6 ps
+     - +9.3 ps
+   * - worst slew at SS
+     - 0.3185 ns
+     - 0.3168 ns
+   * - cells after the final stage
+     - 108,300
+     - 108,335
+   * - wire length
+     - 767,990 um
+     - 768,040 um
+   * - DRC markers in stock-block rules, not judged
+     - 47,602
+     - 47,618
+
+Not run: ``make signoff`` from a clean checkout of ``a335878``. The stages
+up to the ECO are those of release 1.0, whose rebuild gave byte-equal
+databases, but the ECO stage with its second detailed route has run only
+once, in the working build.

@@ -4,7 +4,7 @@ Runs
 Every run that decided something, with the stage it reached. Timing is at SS
 with 5% derates (10% on the SRAMs) and 33 ps setup uncertainty, and hold is at
 FF. From the first full sign-off run on, the figures are sign-off's, and
-``runs/signoff.csv`` holds the figures that the fourth run recorded with
+``runs/signoff.csv`` holds the figures that the fifth run recorded with
 ``--record``.
 Placed figures are with ideal clocks. A dash means that the stage was not
 reached.
@@ -201,4 +201,24 @@ reached.
      - 0
      - --
      - 35 cells added
+     - Shift hold by ECO, and release 1.0
+   * - ECO hold cells, block routed again from its guides
+     - ``63294e0``
+     - ECO, 0 router violations, figures on the flow's extraction
+     - +7.5
+     - 0
+     - 12.6 (8.9 in shift)
+     - 0
+     - 0
+     - 108,335 cells
+     - Shift hold by ECO, and release 1.0
+   * - fifth full sign-off run, shift hold ECO
+     - ``a335878``
+     - sign-off, SIGNOFF PASS, own checks passed
+     - +7.5
+     - 0
+     - 10.3 (9.3 in shift)
+     - 0
+     - 0
+     - 13,768 cells, 11,798 macros
      - Shift hold by ECO, and release 1.0
