@@ -72,7 +72,7 @@ Routing the ECO
 ---------------
 
 The detailed router works incrementally when the nets of a database keep
-their wires: for its first three passes it routes only the nets without
+their wires. In its first three passes it routes only the nets without
 wires, and treats the others as fixed. On a copy of the fourth run's routed
 database and then in the flow, the 35 new cells and their nets went through
 legalization and incremental global routing cleanly (35 cells moved, at
@@ -96,10 +96,11 @@ attempt inside the flow was lost when the machine ran out of memory beside
 a sign-off run. We stopped a third attempt and changed the ECO to route the
 whole block again from its guides: incremental global routing gives the
 changed nets new guides, every other net keeps those of the global-route
-stage, and every signal wire is removed before detailed routing. Compared
-with the first ECO attempt of the earlier record, which restarted on the
-whole block and did not converge, the difference is that the fill stays
-where it was and only 35 cells and their nets change.
+stage, and every signal wire is removed before detailed routing. The first
+ECO attempt of an earlier record changed 803 nets and took out and put back
+all fill, and its router's first pass reported 1.2 million markers. Here
+the fill stayed, only 35 cells and their nets changed, and the first passes
+stayed incremental until DRT-1231 stopped them.
 
 The ECO stage of commit ``63294e0`` took 68 minutes, 52 of them in the
 detailed router (37.7 GB at its peak), which left no violation:
@@ -120,9 +121,10 @@ detailed router (37.7 GB at its peak), which left no violation:
 
 The functional hold at FF before repair (+11.3 ps) is now sign-off's own
 figure for the fourth run's database. With the constraints read first, the
-ECO stage of the clean rebuild read +12.6 ps on the same database. The final
-stage still reads them first, and its +12.6 ps above is read that way. The second detailed route cost 2.7 ps of
-setup at SS (+10.2 to +7.5 ps on the flow's extraction).
+ECO stage of the clean rebuild read +12.6 ps on the same database. The
+final stage still reads them first, and its +12.6 ps above is read that
+way. The second detailed route cost 2.7 ps of setup at SS (+10.2 to
++7.5 ps on the flow's extraction).
 
 Clean rebuild of the fourth run's flow
 --------------------------------------
