@@ -15,7 +15,7 @@ YOSYS := yosys -q -c
 R := $(RESULTS_DIR)
 LOG := $(R)/logs
 
-.PHONY: all synth floorplan place ci check-floorplan signoff-ci signoff-early model-tests signoff clean FORCE
+.PHONY: all synth floorplan place ci check-floorplan check-views signoff-ci signoff-early model-tests signoff clean FORCE
 all: place
 
 # STAGE KEYS
@@ -37,7 +37,7 @@ define make_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-COMMON := flow/config.mk flow/libraries.tcl flow/load.tcl constraints/func.sdc
+COMMON := flow/config.mk flow/libraries.tcl flow/corners.tcl flow/load.tcl constraints/func.sdc
 
 $(R)/synth.key: FORCE
 	$(call make_key,$(SYNTH_SETTINGS),$(RTL_FILES) flow/synth.tcl flow/libraries.tcl)
@@ -118,14 +118,20 @@ include tb/netlist.mk
 # From the checkout to the GDS and the hand-off views, then the sign-off
 # run and the project's own checks of the routed design. Every check runs,
 # whatever the one before it gave, and only SIGNOFF PASS passes.
-signoff: gds handoff picture
+signoff: gds handoff picture branches
 	mkdir -p build/signoff; status=0; \
 	signoff run signoff/btb.toml -j $(THREADS) --out build/signoff/btb | tee build/signoff/btb.log || status=1; \
 	tail -1 build/signoff/btb.log | grep -q '^SIGNOFF PASS' || status=1; \
 	openroad -python -no_splash flow/check_floorplan.py --placed $(R)/final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
+
+# Each committed timing view against its mode's timing session of the
+# final database.
+check-views: $(R)/10_final.odb
+	python3 flow/check_views.py --threads $(THREADS) $(HANDOFF_VIEWS)
 
 clean:
 	rm -rf $(R)

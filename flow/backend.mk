@@ -12,8 +12,7 @@ export CTS_SETUP_MARGIN_PS = 0
 # of 5% ran for over 30 minutes on an earlier netlist.
 export CTS_SETUP_TNS_PERCENT = 0
 export CTS_HOLD_MARGIN_PS = 12
-# Shift is repaired only here, so its margin also covers the later stages.
-export CTS_SHIFT_HOLD_MARGIN_PS = 20
+export CTS_BALANCE_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export HOLD_CELLS = HB*_ASAP7_75t_R
 
 # GLOBAL ROUTE
@@ -33,6 +32,7 @@ export GRT_SETUP_TNS_PERCENT = 0
 # for the mean clock arrival. The margin covers both and leaves 5 ps and
 # some spread.
 export GRT_HOLD_MARGIN_PS = 16
+export GRT_SHIFT_HOLD_MARGIN_PS = 16
 
 # FILL
 # Each threshold flavour needs its own fill, to continue its implant.
@@ -60,38 +60,38 @@ export ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R
 # HAND-OFF
 export HANDOFF_VIEWS = func_SS func_TT func_FF shift_SS shift_FF
 
-CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER CTS_MACRO_RADIUS CTS_SETUP_MARGIN_PS CTS_SETUP_TNS_PERCENT CTS_HOLD_MARGIN_PS CTS_SHIFT_HOLD_MARGIN_PS HOLD_CELLS
-GRT_SETTINGS := GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN_PCT GRT_SETUP_MARGIN_PS GRT_SETUP_TNS_PERCENT GRT_HOLD_MARGIN_PS HOLD_CELLS
+CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER CTS_MACRO_RADIUS CTS_SETUP_MARGIN_PS CTS_SETUP_TNS_PERCENT CTS_HOLD_MARGIN_PS CTS_BALANCE_BUFFERS HOLD_CELLS
+GRT_SETTINGS := GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN_PCT GRT_SETUP_MARGIN_PS GRT_SETUP_TNS_PERCENT GRT_HOLD_MARGIN_PS GRT_SHIFT_HOLD_MARGIN_PS HOLD_CELLS
 DRT_SETTINGS := DECAP_CELLS FILL_CELLS DRT_END_ITERATION
 ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_MODE ECO_HOLD_CELL DRT_END_ITERATION
 FINISH_SETTINGS := FILL_CELLS
 HANDOFF_SETTINGS := HANDOFF_VIEWS
-BACKEND_COMMON := flow/config.mk flow/libraries.tcl constraints/func.sdc constraints/environment.tcl
+BACKEND_COMMON := flow/config.mk flow/libraries.tcl flow/corners.tcl constraints/func.sdc constraints/environment.tcl
 
-.PHONY: cts route eco final gds handoff picture views
+.PHONY: cts route eco final gds handoff picture views branches
 
 # STAGE KEYS
 $(R)/cts.key: $(R)/dplace.key FORCE
-	$(call make_key,$(CTS_SETTINGS),$< $(BACKEND_COMMON) constraints/shift.sdc flow/cts.tcl flow/cts_shift.tcl)
+	$(call make_key,$(CTS_SETTINGS),$< $(BACKEND_COMMON) constraints/shift.sdc flow/branches.tcl flow/cts.tcl flow/cts_repair.tcl)
 $(R)/grt.key: $(R)/cts.key FORCE
-	$(call make_key,$(GRT_SETTINGS),$< $(BACKEND_COMMON) flow/grt.tcl)
+	$(call make_key,$(GRT_SETTINGS),$< $(BACKEND_COMMON) constraints/shift.sdc flow/grt.tcl)
 $(R)/drt.key: $(R)/grt.key FORCE
 	$(call make_key,$(DRT_SETTINGS),$< $(BACKEND_COMMON) flow/drt.tcl)
 $(R)/eco.key: $(R)/drt.key FORCE
-	$(call make_key,$(ECO_SETTINGS),$< $(BACKEND_COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_apply.tcl constraints/shift.sdc flow/icg_libraries.tcl flow/eco_hold.tcl)
+	$(call make_key,$(ECO_SETTINGS),$< $(BACKEND_COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_apply.tcl constraints/shift.sdc flow/eco_hold.tcl)
 $(R)/finish.key: $(R)/eco.key FORCE
 	$(call make_key,$(FINISH_SETTINGS),$< $(BACKEND_COMMON) flow/finish.tcl)
 $(R)/gds.key: $(R)/finish.key FORCE
 	$(call make_key,,$< flow/gds.py)
 $(R)/handoff.key: $(R)/gds.key FORCE
-	$(call make_key,$(HANDOFF_SETTINGS),$< $(BACKEND_COMMON) constraints/shift.sdc flow/icg_libraries.tcl flow/handoff.tcl)
+	$(call make_key,$(HANDOFF_SETTINGS),$< $(BACKEND_COMMON) constraints/shift.sdc flow/handoff.tcl)
 $(R)/picture.key: $(R)/finish.key FORCE
 	$(call make_key,,$< flow/picture.tcl)
 
 # STAGES
 $(R)/7_cts.odb: $(R)/cts.key $(R)/6_dplace.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG)/7_cts.log
-	$(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(LOG)/7_cts_shift.log
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOG)/7_cts_repair.log
 
 $(R)/8_grt.odb: $(R)/grt.key $(R)/7_cts.odb
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOG)/8_grt.log
@@ -132,6 +132,16 @@ $(R)/picture.png: $(R)/picture.key $(R)/10_final.odb
 	@test -s $@
 	@test $$(stat -c %s $@) -lt 204800 || { echo "$@ is over 200 KB"; exit 1; }
 
+# CLOCK BRANCH REPORTS
+# Each mode and corner of the final database in a session of its own.
+BRANCH_VIEWS := shift_SS shift_FF func_SS func_FF
+BRANCH_REPORTS := $(foreach view,$(BRANCH_VIEWS),$(R)/reports/branches_final_$(view).txt)
+$(R)/reports/branches_final_%.txt: $(R)/10_final.odb constraints/shift.sdc flow/branches.tcl flow/report_branches.tcl
+	@mkdir -p $(@D)
+	BRANCH_STAGE=final BRANCH_MODE=$(word 1,$(subst _, ,$*)) BRANCH_CORNER=$(word 2,$(subst _, ,$*)) \
+	  BRANCH_DB=$(R)/10_final.odb BRANCH_WIRES=$(R)/final.spef $(OPENROAD) flow/report_branches.tcl > $@.log 2>&1
+	grep -E '^(BRANCH|GATE|CROSSING|TIMING) ' $@.log > $@
+
 cts: $(R)/7_cts.odb
 route: $(R)/9_drt.odb
 eco: $(R)/9_eco.odb
@@ -139,6 +149,7 @@ final: $(R)/10_final.odb
 gds: $(R)/final.gds
 handoff: $(foreach view,$(HANDOFF_VIEWS),$(R)/handoff/$(DESIGN_NAME)_$(view).lib) $(PIN_ORDER)
 picture: $(R)/picture.png
+branches: $(BRANCH_REPORTS)
 
 # COMMITTED VIEWS
 # Integration reads the abstract, the timing views and the pin orders from

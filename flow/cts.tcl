@@ -1,27 +1,18 @@
-source flow/libraries.tcl
-suppress_message ODB 394
-suppress_message STA 1111
-suppress_message STA 1140
-suppress_message STA 1212
+source flow/corners.tcl
+source flow/branches.tcl
 
 set results $::env(RESULTS_DIR)
-
-# CORNERS
-# Setup is repaired at SS and hold at FF, so both corners are loaded, each
-# with the macros' typical views.
-define_corners ss ff
-read_lef $::env(LEF_DIR)/asap7_tech_1x_201209.lef
-foreach lef [concat [cell_lefs $::env(PLACE_VTS)] [macro_lefs]] {
-  read_lef $lef
-}
-foreach corner {ss ff} {
-  foreach lib [concat [cell_libraries $::env(PLACE_VTS) [string toupper $corner]] [macro_libraries]] {
-    read_liberty -corner $corner $lib
-  }
-}
-
+read_physical
+read_corners {ss ff}
 read_db $results/6_dplace.odb
-read_sdc constraints/func.sdc
+
+# SHIFT CONSTRAINTS
+# The tree is built and measured with clk alone, as in shift, where it
+# reaches every register through the open gates. The builder cannot time
+# through a gate whose output carries a generated clock: with axi_clk
+# defined it took the AXI branch as empty and put about 20 delay buffers
+# ahead of its gate.
+read_sdc constraints/shift.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use *_ASAP7_75t_SL
@@ -31,58 +22,6 @@ set_dont_use *_ASAP7_75t_SL
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
-
-# Mean, earliest and latest register clock arrival of each branch of the
-# tree (each clock gate and the free branch), at each corner.
-proc report_branches {} {
-  set branch {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    foreach leaf [leaf_nets [[$inst findITerm GCLK] getNet]] {
-      foreach iterm [$leaf getITerms] {
-        dict set branch [[$iterm getInst] getName] [$inst getName]
-      }
-    }
-  }
-  set times {}
-  dict for {clock pins} [::clock_arrival::latencies] {
-    dict for {pin corners} $pins {
-      set db_name [[[sta::sta_to_db_pin $pin] getInst] getName]
-      set root [expr {[dict exists $branch $db_name] ? [dict get $branch $db_name] : "free"}]
-      dict for {corner time} $corners {
-        dict lappend times [list $root $corner] [sta::time_sta_ui $time]
-      }
-    }
-  }
-  foreach master $::env(MACRO_MASTERS) {
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master"]] {
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net eq "NULL" || ![string match clknet_macro* [$net getName]]} continue
-      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-        dict for {corner time} $corners {
-          dict lappend times [list "macros on $clock" $corner] [sta::time_sta_ui $time]
-        }
-      }
-    }
-  }
-  dict for {key values} [lsort -stride 2 -index 0 $times] {
-    lassign $key root corner
-    puts [format "CTS branch %-40s %s %5d registers, mean %.1f, from %.1f to %.1f ps" $root $corner \
-      [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-  }
-}
-
-proc report_corners {label} {
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    puts [format "CTS %s, %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-}
 
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked
@@ -118,6 +57,7 @@ clock_tree_synthesis \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
+report_cts
 
 # The leaf nets below a clock net: those that clock a register.
 proc leaf_nets {root} {
@@ -154,35 +94,6 @@ proc driver {net} {
   }
   utl::error FLW 50 "clock net [$net getName] has no driver"
 }
-
-# GENERATED CLOCK BRANCHES
-# The builder's latency balancing cannot time through a gate whose output
-# carries a generated clock (the AXI gate), takes that subtree as empty and
-# puts a chain of about 20 delay buffers ahead of the gate. The chain, up
-# to the branch point above it, is removed, and the branch then lands near
-# the register branch.
-set chains {}
-foreach clock [all_clocks] {
-  if {![get_property $clock is_generated]} continue
-  foreach source [get_property $clock sources] {
-    set net [[[[sta::sta_to_db_pin $source] getInst] findITerm CLK] getNet]
-    while {1} {
-      set outputs [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-      if {[llength $outputs] != 1} break
-      set inst [[lindex $outputs 0] getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} break
-      if {[string match delaybuf* [$inst getName]]} {
-        lappend chains [$inst getName]
-      }
-      set net [[$inst findITerm A] getNet]
-      if {[llength [$net getITerms]] != 2} break
-    }
-  }
-}
-if {[llength $chains]} {
-  remove_buffers {*}$chains
-}
-puts "CTS [llength $chains] delay buffers removed ahead of generated clocks"
 
 # MACRO CLOCK BUFFERS
 # The SRAM pins facing one channel (a pair of ways, or the two clocks of a
@@ -250,50 +161,81 @@ foreach cluster $clusters {
   incr count
 }
 
-# PROPAGATED CONSTRAINTS
-# Port budgets count from the mean arrival at the registers, which the SDC
-# finds once the tree exists.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-estimate_parasitics -placement
+# BRANCH BALANCE
+# A gated branch whose sinks are clocked ahead of the free branch's mean at
+# both corners gets a buffer in front of its gate. A buffer's delay grows
+# about 1.7 times from FF to SS where a branch offset stays about equal, so
+# each size is tried and the one that brings the larger of the two corner
+# offsets closest to zero is kept. This repeats while it still helps.
+read_timing constraints/shift.sdc placement
+set times [report_branches "tree"]
 
-puts "CTS TREE BEFORE REPAIR"
-report_clock_skew -setup -scenes ss
-report_clock_skew -hold -scenes ff
-report_branches
-report_corners "before repair"
+proc offsets {times root} {
+  lmap corner {ss ff} {
+    expr {[mean [dict get $times [list $root $corner]]] - [mean [dict get $times [list free $corner]]]}
+  }
+}
 
-# TIMING REPAIR
-# Setup is repaired first, then hold with a margin at both corners. Setup
-# repair takes only the worst share of the failing endpoints, so that a
-# design still far from closing reaches routing in a bounded time. The
-# hold delay cells are freed only for the hold pass.
-repair_design
-unset_dont_use *_ASAP7_75t_SL
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns $::env(CTS_SETUP_TNS_PERCENT) \
-  -skip_last_gasp -verbose
-set_dont_use *_ASAP7_75t_SL
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -verbose
-set_dont_use $::env(HOLD_CELLS)
+proc worst_offset {times root} {
+  return [tcl::mathfunc::max {*}[lmap offset [offsets $times $root] {expr {abs($offset)}}]]
+}
 
-# LEGALIZATION
-# No mirroring here. Global route legalizes again and drops every flip,
-# and flips of equal wire length came out differently in two builds of
-# one placement, which moved the first global route.
-detailed_placement
-check_placement -verbose
+set open {}
+foreach key [dict keys $times] {
+  set root [lindex $key 0]
+  if {[$block findInst $root] ne "NULL" && [tcl::mathfunc::max {*}[offsets $times $root]] < 0} {
+    dict set open $root 1
+  }
+}
+set gate_clocks {}
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  dict set gate_clocks [[sta::sta_to_db_inst $gate] getName] [get_pins -of_objects $gate -filter "name == CLK"]
+}
 
-# REPORTS
-estimate_parasitics -placement
-puts "CTS TREE AFTER REPAIR"
-report_cts
-report_clock_skew -setup -scenes ss
-report_clock_skew -hold -scenes ff
-report_branches
-report_design_area
-report_corners "after repair"
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/logs/7_cts_setup.txt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/logs/7_cts_hold.txt
+proc insert_balance {root cell name} {
+  set clock_pin [dict get $::gate_clocks $root]
+  lassign [[$::block findInst $root] getLocation] x y
+  insert_buffer -buffer_cell $cell -load_pins $clock_pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name clknet_$name
+  estimate_parasitics -placement
+  return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+}
 
-write_db $results/7_cts_func.odb
+set count 0
+set added {}
+while {[dict size $open]} {
+  set best {}
+  foreach cell $::env(CTS_BALANCE_BUFFERS) {
+    set trial {}
+    foreach root [dict keys $open] {
+      dict set trial $root [insert_balance $root $cell clkbuf_trial_$count]
+      incr count
+    }
+    set next [branch_arrivals]
+    dict for {root buffer} $trial {
+      set worst [worst_offset $next $root]
+      if {![dict exists $best $root] || $worst < [lindex [dict get $best $root] 1]} {
+        dict set best $root [list $cell $worst]
+      }
+      remove_buffers $buffer
+    }
+    estimate_parasitics -placement
+  }
+  foreach root [dict keys $open] {
+    lassign [dict get $best $root] cell worst
+    if {$worst < [worst_offset $times $root]} {
+      dict lappend added $root [get_full_name [insert_balance $root $cell clkbuf_balance_$count]]
+      incr count
+    } else {
+      dict unset open $root
+    }
+  }
+  set times [branch_arrivals]
+}
+dict for {root buffers} $added {
+  puts "CTS [llength $buffers] balance buffers ahead of $root"
+}
+report_branches "tree balanced"
+
+write_db $results/7_cts_tree.odb

@@ -1,37 +1,12 @@
-source flow/libraries.tcl
-suppress_message ODB 394
-suppress_message STA 1111
-suppress_message STA 1140
-suppress_message STA 1212
+source flow/corners.tcl
 
 set results $::env(RESULTS_DIR)
-
-# CORNERS
-define_corners ss ff
-read_lef $::env(LEF_DIR)/asap7_tech_1x_201209.lef
-foreach lef [concat [cell_lefs $::env(PLACE_VTS)] [macro_lefs]] {
-  read_lef $lef
-}
-foreach corner {ss ff} {
-  foreach lib [concat [cell_libraries $::env(PLACE_VTS) [string toupper $corner]] [macro_libraries]] {
-    read_liberty -corner $corner $lib
-  }
-}
-
+read_physical
+read_corners {ss ff}
 read_db $results/9_drt.odb
-
-# EXTRACTED PARASITICS
-# The port delays refer to the register nearest the mean clock arrival,
-# which is chosen when the constraints are read. Read before the
-# parasitics, the choice was made on a tree without wires, and port hold
-# read up to 2.8 ps above sign-off's.
-foreach corner {ss ff} {
-  read_spef -corner $corner $results/9_drt.spef
-}
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+read_timing constraints/func.sdc $results/9_drt.spef
 
 proc report_corners {label} {
   foreach corner {ss ff} {
@@ -134,6 +109,9 @@ foreach corner {ss ff} {
 report_corners "after setup repair"
 
 # HOLD
+drop_generated_clocks
+report_corners "before hold repair"
+
 # An endpoint short of the hold margin at FF gets slower flavours on the
 # gates of its data path (SLVT to LVT, LVT to RVT) wherever the gate keeps
 # twice the setup margin at SS. A flavour swap keeps every pin and wire.

@@ -1,12 +1,8 @@
-source flow/libraries.tcl
-suppress_message ODB 394
+source flow/corners.tcl
 
 set results $::env(RESULTS_DIR)
 
-read_lef $::env(LEF_DIR)/asap7_tech_1x_201209.lef
-foreach lef [concat [cell_lefs $::env(PLACE_VTS)] [macro_lefs]] {
-  read_lef $lef
-}
+read_physical
 read_db $results/9_drt.odb
 set db [ord::get_db]
 set block [ord::get_db_block]

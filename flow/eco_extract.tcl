@@ -1,14 +1,10 @@
-source flow/libraries.tcl
-suppress_message ODB 394
+source flow/corners.tcl
 
 set results $::env(RESULTS_DIR)
 
 # Extraction drops the router's patches from the wires that it reads, so
 # it runs in a session of its own that writes no database.
-read_lef $::env(LEF_DIR)/asap7_tech_1x_201209.lef
-foreach lef [concat [cell_lefs $::env(PLACE_VTS)] [macro_lefs]] {
-  read_lef $lef
-}
+read_physical
 read_db $results/9_drt.odb
 
 define_process_corner -ext_model_index 0 X

@@ -1,30 +1,14 @@
-source flow/libraries.tcl
-suppress_message ODB 394
-suppress_message STA 1111
-suppress_message STA 1140
-suppress_message STA 1212
+source flow/corners.tcl
 
 set results $::env(RESULTS_DIR)
 
 # FAST CORNER
-# Hold is judged at FF alone, as sign-off judges it, so that no slow-corner
-# latency leaks into the reference register of the port delays.
-read_lef $::env(LEF_DIR)/asap7_tech_1x_201209.lef
-foreach lef [concat [cell_lefs $::env(PLACE_VTS)] [macro_lefs]] {
-  read_lef $lef
-}
-
-source flow/icg_libraries.tcl
-read_cell_libraries $::env(PLACE_VTS) FF $results/lib_icg/eco
+# Hold is judged at FF alone, as sign-off judges it.
+read_physical
+read_corners FF
 read_db $results/9_eco_swapped.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-
-# The port delays refer to the register nearest the mean clock arrival,
-# which is chosen when the constraints are read. The parasitics come first,
-# so that the choice is made on the extracted tree, as in sign-off.
-read_spef $results/9_drt.spef
-set ::clock_tree_built 1
-read_sdc constraints/$::env(ECO_HOLD_MODE).sdc
+read_timing constraints/$::env(ECO_HOLD_MODE).sdc $results/9_drt.spef
 
 proc worst_hold {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -123,38 +107,23 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
-# Routed incrementally, with the wires of every other net kept, the
-# detailed router stopped three times on a flop pin without an access point
-# (DRT-1231), each time on a scan net of the valid table that no edit had
-# touched, the first 149 um from the nearest new cell. The block is
-# therefore routed again from its guides. Incremental global routing gives
-# the changed nets new guides, and every other net keeps those of the
-# global-route stage.
-set block [ord::get_db_block]
+# Only the nets that the new cells changed are routed again. Every other
+# net keeps its wires, and the router works on the changed ones alone.
 global_route -end_incremental
-
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+if {$count} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -droute_end_iter $::env(DRT_END_ITERATION) \
+    -output_drc $results/logs/9_eco_hold_violations.rpt -verbose 1
+  set markers 0
+  set report [open $results/logs/9_eco_hold_violations.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
   }
+  close $report
+  puts "ECO hold $markers violations remain"
 }
-puts "ECO hold $cleared nets to route again"
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter $::env(DRT_END_ITERATION) \
-  -output_drc $results/logs/9_eco_hold_violations.rpt -verbose 1
-
-set markers 0
-set report [open $results/logs/9_eco_hold_violations.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $report
-puts "ECO hold $markers violations remain"
 write_db $results/9_eco.odb
 
 # EXTRACTED CHECK

@@ -1,22 +1,8 @@
-source flow/libraries.tcl
-suppress_message ODB 394
-suppress_message STA 1111
-suppress_message STA 1140
-suppress_message STA 1212
+source flow/corners.tcl
 
 set results $::env(RESULTS_DIR)
-
-# CORNERS
-define_corners ss ff
-read_lef $::env(LEF_DIR)/asap7_tech_1x_201209.lef
-foreach lef [concat [cell_lefs $::env(PLACE_VTS)] [macro_lefs]] {
-  read_lef $lef
-}
-foreach corner {ss ff} {
-  foreach lib [concat [cell_libraries $::env(PLACE_VTS) [string toupper $corner]] [macro_libraries]] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_physical
+read_corners {ss ff}
 read_db $results/9_eco.odb
 
 # FILL
@@ -42,19 +28,17 @@ write_verilog -remove_cells $physical $results/final.v
 
 # EXTRACTED TIMING
 # The database is written first, because extraction drops the router's
-# patches.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# patches. The AXI registers are timed through the open gate here, as in
+# the repair sessions; one-corner sessions report them with axi_clk.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/final.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $results/final.spef
-}
+read_timing constraints/func.sdc $results/final.spef
+drop_generated_clocks
 
 foreach corner {ss ff} {
   set scene [sta::find_scene $corner]
-  puts [format "FINAL %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $corner \
+  puts [format "FINAL func through the gates, %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \

@@ -1,26 +1,10 @@
-source flow/libraries.tcl
-suppress_message ODB 394
-suppress_message STA 1111
-suppress_message STA 1140
-suppress_message STA 1212
+source flow/corners.tcl
+source flow/branches.tcl
 
 set results $::env(RESULTS_DIR)
-
-# CORNERS
-define_corners ss ff
-read_lef $::env(LEF_DIR)/asap7_tech_1x_201209.lef
-foreach lef [concat [cell_lefs $::env(PLACE_VTS)] [macro_lefs]] {
-  read_lef $lef
-}
-foreach corner {ss ff} {
-  foreach lib [concat [cell_libraries $::env(PLACE_VTS) [string toupper $corner]] [macro_libraries]] {
-    read_liberty -corner $corner $lib
-  }
-}
-
+read_physical
+read_corners {ss ff}
 read_db $results/7_cts.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use *_ASAP7_75t_SL
@@ -28,7 +12,7 @@ set_dont_use *_ASAP7_75t_SL
 proc report_corners {label} {
   foreach corner {ss ff} {
     set scene [sta::find_scene $corner]
-    puts [format "GRT %s, %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $label $corner \
+    puts [format "GRT %s %s, %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $::mode $label $corner \
       [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
@@ -47,7 +31,8 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file $results/logs/8_grt_congestion.rpt -verbose
-estimate_parasitics -global_routing
+set mode func
+read_timing constraints/func.sdc global_routing
 report_corners "after routing"
 
 # ELECTRICAL AND TIMING REPAIR
@@ -63,12 +48,40 @@ unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns $::env(GRT_SETUP_TNS_PERCENT) \
   -skip_last_gasp -verbose
 set_dont_use *_ASAP7_75t_SL
+drop_generated_clocks
+report_corners "before hold repair"
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -verbose
 set_dont_use $::env(HOLD_CELLS)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/logs/8_grt_congestion_timing.rpt
+check_placement -verbose
+
+# FUNCTIONAL REPORTS
+estimate_parasitics -global_routing
+report_corners "after repair"
+report_clock_skew -setup -scenes ss
+report_clock_skew -hold -scenes ff
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/logs/8_grt_setup.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/logs/8_grt_hold.txt
+file mkdir $results/reports
+write_hold_endpoints $results/reports/hold_grt_func.txt ff 40
+
+# SHIFT HOLD
+# The shift mode replaces the functional one in this session, which holds
+# no generated clock any more. Delay cells land on
+# paths that only shift binds, the scan stitches between branches and the
+# ports above all, which keep a wide setup budget in the functional mode.
+set mode shift
+read_timing constraints/shift.sdc global_routing
+report_corners "before repair"
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(GRT_SHIFT_HOLD_MARGIN_PS) -verbose
+set_dont_use $::env(HOLD_CELLS)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/logs/8_grt_congestion_shift.rpt
 check_placement -verbose
 
 # ANTENNAS
@@ -82,10 +95,8 @@ if {[check_antennas -report_file $results/logs/8_grt_antennas.txt]} {
 # REPORTS
 estimate_parasitics -global_routing
 report_corners "after repair"
-report_clock_skew -setup -scenes ss
-report_clock_skew -hold -scenes ff
 report_design_area
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/logs/8_grt_setup.txt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $results/logs/8_grt_hold.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $results/logs/8_grt_shift_hold.txt
+write_hold_endpoints $results/reports/hold_grt_shift.txt ff 40
 
 write_db $results/8_grt.odb

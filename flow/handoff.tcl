@@ -1,6 +1,4 @@
-source flow/libraries.tcl
-suppress_message ODB 394
-suppress_message STA 1212
+source flow/corners.tcl
 
 set results $::env(RESULTS_DIR)
 set handoff $results/handoff
@@ -11,12 +9,8 @@ file mkdir $handoff
 # top.
 lassign [split $::env(HANDOFF_VIEW) _] mode corner
 set view $::env(DESIGN_NAME)_$::env(HANDOFF_VIEW)
-read_lef $::env(LEF_DIR)/asap7_tech_1x_201209.lef
-foreach lef [concat [cell_lefs $::env(PLACE_VTS)] [macro_lefs]] {
-  read_lef $lef
-}
-source flow/icg_libraries.tcl
-read_cell_libraries $::env(PLACE_VTS) $corner $results/lib_icg/$::env(HANDOFF_VIEW)
+read_physical
+read_corners $corner
 read_db $results/10_final.odb
 
 # CONSTRAINTS
@@ -40,12 +34,17 @@ close $copy
 
 # The parasitics come before the constraints, so that the port delays refer
 # to the register nearest the mean clock arrival on the extracted tree.
-read_spef $results/final.spef
-set ::clock_tree_built 1
-read_sdc $handoff/${mode}_no_drivers_$corner.sdc
+read_timing $handoff/${mode}_no_drivers_$corner.sdc $results/final.spef
 if {$corner eq "SS"} {
   write_sdc -no_timestamp $handoff/$::env(DESIGN_NAME)_$mode.sdc
 }
+
+# AXI VIEW CLOCK
+# A view's arcs can only refer to a clock port, so the functional views
+# time the AXI registers from clk through the open gate. An AXI port's arcs
+# then hold at the clk edge that axi_clk passes, and the chip times them
+# with its own divided clock or a two-cycle setup relation.
+drop_generated_clocks
 
 # The model adds the source latency of its clocks to every arc.
 set_clock_latency -source 0 [all_clocks]

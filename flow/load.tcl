@@ -1,17 +1,8 @@
-source flow/libraries.tcl
+source flow/corners.tcl
 
 set results $::env(RESULTS_DIR)
-
-# TECHNOLOGY, CELLS AND MACROS
-suppress_message ODB 394
-suppress_message STA 1212
-read_lef $::env(LEF_DIR)/asap7_tech_1x_201209.lef
-foreach lef [concat [cell_lefs $::env(PLACE_VTS)] [macro_lefs]] {
-  read_lef $lef
-}
-foreach lib [concat [cell_libraries $::env(PLACE_VTS) SS] [macro_libraries]] {
-  read_liberty $lib
-}
+read_physical
+read_corners SS
 
 # A constraint that names nothing stops the flow: OpenSTA only warns.
 proc read_constraints {sdc} {

@@ -1,0 +1,24 @@
+# Ports with a timed path in one mode at one corner, as the mode's own
+# timing session of the final database sees them.
+source flow/corners.tcl
+
+set mode $::env(VIEW_MODE)
+set ::env(SIGNOFF_MODE) $mode
+read_physical
+read_corners $::env(VIEW_CORNER)
+read_db $::env(RESULTS_DIR)/10_final.odb
+read_timing constraints/$mode.sdc $::env(RESULTS_DIR)/final.spef
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] 1
+  }
+}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[dict exists $clock_ports $name]} continue
+  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  set paths [find_timing_paths $side $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
+  puts [format "%s %s" [expr {[llength $paths] ? "TIMED" : "UNTIMED"}] $name]
+}
