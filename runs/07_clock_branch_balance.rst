@@ -71,8 +71,13 @@ Open
 - The functional repair session after the tree crashed in OpenSTA
   (``ArrivalVisitor::enqueueRefPinInputDelays``) after ``axi_clk`` was
   deleted to avoid the corner error above, with the AXI port delays still
-  set against it. The fix, to remove those port delays first, is in
-  ``drop_generated_clocks`` and has not run through the flow yet.
+  set against it. Removing those delays first is refused on the same
+  database: ``axi_araddr[0] already has an input delay with a reference
+  pin, which OpenSTA can't replace or unset``. ``drop_generated_clocks``
+  therefore cannot stay. The next attempt gives the flow's hold sessions a
+  functional constraint set in which ``clk`` reaches the AXI registers
+  through the open gate and the AXI port delays refer to it, chosen before
+  the ports get any delay.
 - The global-route stage with the shift hold repair, the incremental ECO,
   the final, hand-off and view check steps are written and have not run.
   ``make signoff`` on this commit is therefore not expected to pass.
