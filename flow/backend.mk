@@ -26,13 +26,17 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15
 export GRT_SLEW_MARGIN_PCT = 10
 export GRT_SETUP_MARGIN_PS = 0
 export GRT_SETUP_TNS_PERCENT = 0
-# The routed and extracted hold slack at FF came out up to 5.4 ps below the
-# global-route estimate (2,577 endpoints under 40 ps in the third sign-off
-# run), and ports up to 2.8 ps more, where sign-off picks another register
-# for the mean clock arrival. The margin covers both and leaves 5 ps and
-# some spread.
-export GRT_HOLD_MARGIN_PS = 16
-export GRT_SHIFT_HOLD_MARGIN_PS = 16
+# Each hold margin is the final margin (9 ps, as the ECO's) plus the larger
+# of the pooled spread of routed hold below the global-route estimate and
+# the routed branch tolerance plus the spread of the endpoints that cross
+# between branches. Pooled: 5.4 ps (2,577 endpoints under 40 ps, third
+# sign-off run). Branch tolerance at FF: 7 ps, half the smallest balancing
+# step (one BUFx2 moved a bank group by 8.2 ps at FF on this tree) plus the
+# 3 ps by which the tree's estimate of the AXI branch missed sign-off's
+# routed arrival in the fourth run. Crossing spread: 2.8 ps, the ports in
+# the third run. 9 + max(5.4, 7 + 2.8) = 18.8 ps, in both modes.
+export GRT_HOLD_MARGIN_PS = 19
+export GRT_SHIFT_HOLD_MARGIN_PS = 19
 
 # FILL
 # Each threshold flavour needs its own fill, to continue its implant.
@@ -48,13 +52,10 @@ export DRT_END_ITERATION = 30
 # threshold swaps, which route no net again, then by delay cells for hold.
 export ECO_SETUP_MARGIN_PS = 10
 # Read after the parasitics, the flow's hold at FF equals sign-off's. The
-# ECO aims 4 ps above the 5 ps goal, for the chip's flat timing.
+# ECO aims 4 ps above the 5 ps goal, for the chip's flat timing. Each mode
+# gets a session of its own, functional first. A session that inserts no
+# cell routes nothing; one that does routes only the changed nets.
 export ECO_HOLD_MARGIN_PS = 9
-# The flow's sessions left the registers behind the AXI clock gate
-# unclocked in shift, so the AXI read data ports reached the routed block
-# with +1.6 ps of hold at FF. Delay cells are added there after routing, in
-# front of each output buffer, and the block is routed again.
-export ECO_HOLD_MODE = shift
 export ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R
 
 # HAND-OFF
@@ -63,7 +64,7 @@ export HANDOFF_VIEWS = func_SS func_TT func_FF shift_SS shift_FF
 CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER CTS_MACRO_RADIUS CTS_SETUP_MARGIN_PS CTS_SETUP_TNS_PERCENT CTS_HOLD_MARGIN_PS CTS_BALANCE_BUFFERS HOLD_CELLS
 GRT_SETTINGS := GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN_PCT GRT_SETUP_MARGIN_PS GRT_SETUP_TNS_PERCENT GRT_HOLD_MARGIN_PS GRT_SHIFT_HOLD_MARGIN_PS HOLD_CELLS
 DRT_SETTINGS := DECAP_CELLS FILL_CELLS DRT_END_ITERATION
-ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_MODE ECO_HOLD_CELL DRT_END_ITERATION
+ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_CELL DRT_END_ITERATION
 FINISH_SETTINGS := FILL_CELLS
 HANDOFF_SETTINGS := HANDOFF_VIEWS
 BACKEND_COMMON := flow/config.mk flow/libraries.tcl flow/corners.tcl constraints/func.sdc constraints/environment.tcl
@@ -103,7 +104,10 @@ $(R)/9_eco.odb: $(R)/eco.key $(R)/9_drt.odb
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOG)/9_eco_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/9_eco.log
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOG)/9_eco_apply.log
-	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOG)/9_eco_hold.log
+	ECO_HOLD_MODE=func ECO_HOLD_FROM=9_eco_swapped ECO_HOLD_FROM_SPEF=9_drt ECO_HOLD_TO=9_eco_func \
+	  $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOG)/9_eco_hold_func.log
+	ECO_HOLD_MODE=shift ECO_HOLD_FROM=9_eco_func ECO_HOLD_FROM_SPEF=9_eco_func ECO_HOLD_TO=9_eco \
+	  $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOG)/9_eco_hold_shift.log
 
 # The final stage also writes final.def, final.v and final.spef. The
 # sign-off configuration reads the database as final.odb.
@@ -120,6 +124,11 @@ $(R)/final.gds: $(R)/gds.key $(R)/10_final.odb
 $(R)/handoff/$(DESIGN_NAME)_%.lib: $(R)/handoff.key $(R)/final.gds
 	@mkdir -p $(@D)
 	HANDOFF_VIEW=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOG)/12_handoff_$*.log
+
+# The hand-off SDC of each mode, with axi_clk, from a session of its own.
+$(R)/handoff/$(DESIGN_NAME)_%.sdc: $(R)/handoff.key $(R)/final.gds
+	@mkdir -p $(@D)
+	HANDOFF_SDC=1 HANDOFF_VIEW=$*_SS $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOG)/12_handoff_$*_sdc.log
 
 # Each neighbour's edge, pin by pin in order along it.
 EDGES := north south east west
@@ -147,7 +156,7 @@ route: $(R)/9_drt.odb
 eco: $(R)/9_eco.odb
 final: $(R)/10_final.odb
 gds: $(R)/final.gds
-handoff: $(foreach view,$(HANDOFF_VIEWS),$(R)/handoff/$(DESIGN_NAME)_$(view).lib) $(PIN_ORDER)
+handoff: $(foreach view,$(HANDOFF_VIEWS),$(R)/handoff/$(DESIGN_NAME)_$(view).lib) $(foreach mode,func shift,$(R)/handoff/$(DESIGN_NAME)_$(mode).sdc) $(PIN_ORDER)
 picture: $(R)/picture.png
 branches: $(BRANCH_REPORTS)
 

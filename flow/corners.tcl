@@ -89,21 +89,14 @@ proc read_timing {sdc wires} {
   read_sdc $sdc
 }
 
-# FUNCTIONAL HOLD
+# FUNCTIONAL MODE IN THE FLOW
 # With SS and FF loaded together, OpenSTA gives axi_clk the source latency
 # of the other corner: on the first balanced tree its registers read 57 ps
 # late at FF and 44 ps early at SS, where one-corner sessions read them
-# within 6 ps of the core registers. Hold is therefore repaired with axi_clk
-# deleted. clk then reaches the AXI registers through the open gate, and
-# each hold check keeps the edges that it has against axi_clk. The AXI port
-# delays go with the clock, so those ports are repaired in shift.
-proc drop_generated_clocks {} {
-  foreach clock [all_clocks] {
-    if {[get_property $clock is_generated]} {
-      # Port delays left on a deleted clock crash the next timing update.
-      unset_input_delay -clock $clock [all_inputs]
-      unset_output_delay -clock $clock [all_outputs]
-      delete_generated_clock $clock
-    }
-  }
-}
+# within 6 ps of the core registers. The flow's sessions therefore read the
+# functional constraints without the generated clock (see the AXI clock in
+# func.sdc), chosen before any port delay is set, since OpenSTA can neither
+# delete that clock under its port delays nor unset a delay with a
+# reference pin. A session that must see axi_clk, as sign-off does, sets
+# this to 0 and loads one corner.
+set ::flow_axi_on_clk 1

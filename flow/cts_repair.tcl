@@ -39,7 +39,6 @@ unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns $::env(CTS_SETUP_TNS_PERCENT) \
   -skip_last_gasp -verbose
 set_dont_use *_ASAP7_75t_SL
-drop_generated_clocks
 report_corners "before hold repair"
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -verbose

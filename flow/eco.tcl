@@ -109,7 +109,6 @@ foreach corner {ss ff} {
 report_corners "after setup repair"
 
 # HOLD
-drop_generated_clocks
 report_corners "before hold repair"
 
 # An endpoint short of the hold margin at FF gets slower flavours on the

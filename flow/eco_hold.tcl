@@ -1,19 +1,25 @@
 source flow/corners.tcl
 
 set results $::env(RESULTS_DIR)
+set mode $::env(ECO_HOLD_MODE)
+set source_db $results/$::env(ECO_HOLD_FROM).odb
+set source_spef $results/$::env(ECO_HOLD_FROM_SPEF).spef
+set target $results/$::env(ECO_HOLD_TO)
 
 # FAST CORNER
-# Hold is judged at FF alone, as sign-off judges it.
+# Hold is judged at FF alone and one mode a session, as sign-off judges it.
+# With one corner loaded, the functional mode keeps axi_clk.
+set ::flow_axi_on_clk 0
 read_physical
 read_corners FF
-read_db $results/9_eco_swapped.odb
+read_db $source_db
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_timing constraints/$::env(ECO_HOLD_MODE).sdc $results/9_drt.spef
+read_timing constraints/$mode.sdc $source_spef
 
 proc worst_hold {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
-puts [format "ECO hold %s before insertion: hold WNS %.1f ps" $::env(ECO_HOLD_MODE) [worst_hold]]
+puts [format "ECO hold %s before insertion: hold WNS %.1f ps" $mode [worst_hold]]
 
 # Incremental global routing must be open before the first edit. It then
 # routes again only the nets whose pins change, and gives them guides.
@@ -113,9 +119,9 @@ global_route -end_incremental
 if {$count} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   detailed_route -droute_end_iter $::env(DRT_END_ITERATION) \
-    -output_drc $results/logs/9_eco_hold_violations.rpt -verbose 1
+    -output_drc $results/logs/9_eco_hold_${mode}_violations.rpt -verbose 1
   set markers 0
-  set report [open $results/logs/9_eco_hold_violations.rpt]
+  set report [open $results/logs/9_eco_hold_${mode}_violations.rpt]
   foreach line [split [read $report] "\n"] {
     if {[string match "violation type:*" [string trim $line]]} {
       incr markers
@@ -124,14 +130,18 @@ if {$count} {
   close $report
   puts "ECO hold $markers violations remain"
 }
-write_db $results/9_eco.odb
+write_db $target.odb
 
 # EXTRACTED CHECK
 # Extraction drops the router's patches, so it comes after the database is
-# written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/9_eco.spef
-read_spef $results/9_eco.spef
-puts [format "ECO hold %s after routing: hold WNS %.1f ps" $::env(ECO_HOLD_MODE) [worst_hold]]
-report_checks -path_delay min -group_path_count 5 -digits 1 > $results/logs/9_eco_hold.txt
+# written. Without a new cell, the wires are those of the source.
+if {$count} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $target.spef
+} else {
+  file copy -force $source_spef $target.spef
+}
+read_spef $target.spef
+puts [format "ECO hold %s after routing: hold WNS %.1f ps" $mode [worst_hold]]
+report_checks -path_delay min -group_path_count 5 -digits 1 > $results/logs/9_eco_hold_$mode.txt

@@ -34,7 +34,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/final.spef
 read_timing constraints/func.sdc $results/final.spef
-drop_generated_clocks
 
 foreach corner {ss ff} {
   set scene [sta::find_scene $corner]

@@ -48,7 +48,6 @@ unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns $::env(GRT_SETUP_TNS_PERCENT) \
   -skip_last_gasp -verbose
 set_dont_use *_ASAP7_75t_SL
-drop_generated_clocks
 report_corners "before hold repair"
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -verbose
@@ -69,8 +68,11 @@ file mkdir $results/reports
 write_hold_endpoints $results/reports/hold_grt_func.txt ff 40
 
 # SHIFT HOLD
-# The shift mode replaces the functional one in this session, which holds
-# no generated clock any more. Delay cells land on
+# The shift mode replaces the functional one in this session. Both define
+# clk alone (the flow reads func.sdc without axi_clk), so every port delay
+# is replaced on the same clock and edge; a trial on the tree database read
+# the same worst hold at FF after the switch as a session of its own.
+# Delay cells land on
 # paths that only shift binds, the scan stitches between branches and the
 # ports above all, which keep a wide setup budget in the functional mode.
 set mode shift

@@ -9,6 +9,19 @@ file mkdir $handoff
 # top.
 lassign [split $::env(HANDOFF_VIEW) _] mode corner
 set view $::env(DESIGN_NAME)_$::env(HANDOFF_VIEW)
+
+# AXI VIEW CLOCK
+# A view's arcs can only refer to a clock port, so the functional views
+# are written from func.sdc without axi_clk (as the flow's sessions read
+# it): clk reaches the AXI registers through the open gate, and each AXI
+# port's arcs refer to clk. The AXI registers take every second edge of
+# clk; the views' notes say how the chip applies that. The hand-off SDC is
+# written in a session of its own, with axi_clk, as sign-off reads it.
+set sdc_only [expr {[info exists ::env(HANDOFF_SDC)] && $::env(HANDOFF_SDC)}]
+set ::flow_axi_on_clk [expr {!$sdc_only}]
+# The SDC session's files get names of their own, so that it can run
+# beside the session of the view of the same mode and corner.
+set tag [expr {$sdc_only ? "${corner}_sdc" : $corner}]
 read_physical
 read_corners $corner
 read_db $results/10_final.odb
@@ -21,30 +34,24 @@ read_db $results/10_final.odb
 set environment [open constraints/environment.tcl]
 set lines [lsearch -all -inline -not -regexp [split [read $environment] "\n"] {^\s*set_driving_cell\s}]
 close $environment
-set copy [open $handoff/environment_no_drivers_$::env(HANDOFF_VIEW).tcl w]
+set copy [open $handoff/environment_no_drivers_${mode}_$tag.tcl w]
 puts $copy [join $lines "\n"]
 close $copy
 
 set constraints [open constraints/$mode.sdc]
-set text [string map [list constraints/environment.tcl $handoff/environment_no_drivers_$::env(HANDOFF_VIEW).tcl] [read $constraints]]
+set text [string map [list constraints/environment.tcl $handoff/environment_no_drivers_${mode}_$tag.tcl] [read $constraints]]
 close $constraints
-set copy [open $handoff/${mode}_no_drivers_$corner.sdc w]
+set copy [open $handoff/${mode}_no_drivers_$tag.sdc w]
 puts -nonewline $copy $text
 close $copy
 
 # The parasitics come before the constraints, so that the port delays refer
 # to the register nearest the mean clock arrival on the extracted tree.
-read_timing $handoff/${mode}_no_drivers_$corner.sdc $results/final.spef
-if {$corner eq "SS"} {
+read_timing $handoff/${mode}_no_drivers_$tag.sdc $results/final.spef
+if {$sdc_only} {
   write_sdc -no_timestamp $handoff/$::env(DESIGN_NAME)_$mode.sdc
+  exit
 }
-
-# AXI VIEW CLOCK
-# A view's arcs can only refer to a clock port, so the functional views
-# time the AXI registers from clk through the open gate. An AXI port's arcs
-# then hold at the clk edge that axi_clk passes, and the chip times them
-# with its own divided clock or a two-cycle setup relation.
-drop_generated_clocks
 
 # The model adds the source latency of its clocks to every arc.
 set_clock_latency -source 0 [all_clocks]

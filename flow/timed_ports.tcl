@@ -1,6 +1,8 @@
 # Ports with a timed path in one mode at one corner, as the mode's own
 # timing session of the final database sees them.
 source flow/corners.tcl
+# One corner, with axi_clk, as sign-off reads the functional mode.
+set ::flow_axi_on_clk 0
 
 set mode $::env(VIEW_MODE)
 set ::env(SIGNOFF_MODE) $mode
