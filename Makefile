@@ -131,7 +131,7 @@ signoff: gds handoff picture branches
 # Each committed timing view against its mode's timing session of the
 # final database.
 check-views: $(R)/10_final.odb
-	python3 flow/check_views.py --threads $(THREADS) $(HANDOFF_VIEWS)
+	python3 flow/check_views.py --threads 2 $(HANDOFF_VIEWS)
 
 clean:
 	rm -rf $(R)

@@ -113,3 +113,49 @@ These budgets were recomputed in the review and close: the die of
 the BTB macro inputs, the pin counts and north-edge pin tracks, the line bus's
 share of M5 and M7, the power density of about 3 W/mm2, the drop in the M1
 and M2 rails, and the scan shift time.
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1 has five items, and its review found R1 to R5.
+The last column names the run or test that closes each, or says what is
+still open. "Eighth record" is the run record "Release 1.1 flow, first run
+through".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - id
+     - item or finding
+     - closed by, or open
+   * - 1
+     - Each gated branch's mean arrival at the core registers' mean within a derived tolerance at SS and FF, on the routed database; branch report carried to the routed block; crossing paths and gate enables reported.
+     - Open. Tolerance derived (7 ps at FF, 10 ps at SS) and met on the tree at FF; bank group 3 is 12.1 ps late at SS on the tree. Crossing paths and gate enables reported on the repaired tree (eighth record); no routed database yet, and no release 1.0 figures of those paths to compare with.
+   * - 2
+     - Every session reads the flop libraries without the ICG condition and the wires before the constraints; loading in one file; the shift session finds the paths to ``axi_rdata[12]``.
+     - Closed by ``flow/corners.tcl`` and ``flow/shift_axi_paths.tcl`` on the tree database: 0 paths with the kit's libraries, 1 with the flow's (eighth record).
+   * - 3
+     - Hold margins from a measurement of estimate against routed hold, crossing endpoints as their own class; hold cells by stage and mode; scan stitch hold.
+     - Open. Margins set from the earlier runs' spreads and the derived tolerance (19 ps at global route); hold cells counted by stage, mode and endpoint (eighth record). The measurement on this flow's routed block (``scripts/hold_spread.py``) waits for a routed database.
+   * - 4
+     - An ECO that never routes the whole block again; DRT-1231 explained or insertion kept off the release path; a trial on a copy with time and peak memory.
+     - Partly closed: ``flow/eco_hold.tcl`` routes only changed nets and only when it inserts. DRT-1231's cause and the trial are open.
+   * - 5
+     - Functional views with AXI arcs related to ``clk``, notes on the half-rate relation, a comparison with in-context timing, and a check that counts ports with arcs against timed ports.
+     - Partly closed: ``flow/check_views.py`` fails on the committed functional view (79 timed ports without arcs in ``func_FF``) and passes the shift view (eighth record); the new views and their comparison (``scripts/compare_views.py``) wait for a final database.
+   * - R1
+     - The view check must count against ports with a timed path, not a hand-written list.
+     - Closed by ``flow/timed_ports.tcl``, which lists timed and untimed ports from the mode's own session (40 untimed in ``func_FF``: the 37 unread inputs, ``scan_en``, ``VDD``, ``VSS``).
+   * - R2
+     - Branch arrivals with the shift constraints or one corner, judged on sign-off's routed arrivals.
+     - Partly closed: ``flow/cts.tcl`` and ``flow/report_branches.tcl`` read them so; the routed judgement is open.
+   * - R3
+     - Crossing endpoints measured as their own class.
+     - Open: ``scripts/hold_spread.py`` reports the class apart, and waits for a routed database.
+   * - R4
+     - Hold at FF at least +9 ps in both modes in the recorded run and the clean rebuild.
+     - Open: no routed database of the present flow yet.
+   * - R5
+     - One detailed route at a time, never beside a sign-off run or the rebuild; the clean rebuild first in its own session.
+     - Kept in this run: one detailed route, nothing beside it but single-database timing sessions of 2 threads. The clean rebuild is open.

@@ -98,7 +98,7 @@ proc write_hold_endpoints {path scene limit_ps} {
       }
     }
     puts $file [format "%s %.2f %s %s" [get_full_name [get_property $found endpoint]] \
-      [sta::time_sta_ui [get_property $found slack]] {*}$sides]
+      [get_property $found slack] {*}$sides]
   }
   close $file
 }

@@ -28,15 +28,19 @@ def view_arcs(path):
     return pins, arcs
 
 
-def timed_ports(mode, corner, threads):
+def start_session(mode, corner, threads):
     environment = dict(os.environ, VIEW_MODE=mode, VIEW_CORNER=corner)
-    run = subprocess.run(
+    return subprocess.Popen(
         ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(threads), "flow/timed_ports.tcl"],
-        env=environment, capture_output=True, text=True)
-    if run.returncode:
-        sys.exit(f"timing session for {mode} {corner} failed:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
+        env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+
+
+def timed_ports(mode, corner, session):
+    output, _ = session.communicate()
+    if session.returncode:
+        sys.exit(f"timing session for {mode} {corner} failed:\n{output[-3000:]}")
     timed, untimed = set(), set()
-    for line in run.stdout.splitlines():
+    for line in output.splitlines():
         found = re.match(r"(TIMED|UNTIMED) (\S+)$", line)
         if found:
             (timed if found.group(1) == "TIMED" else untimed).add(found.group(2))
@@ -49,16 +53,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", default="views")
     parser.add_argument("--design", default="btb")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=2, help="threads of each timing session")
     parser.add_argument("names", nargs="+", help="views as MODE_CORNER, e.g. func_FF")
     arguments = parser.parse_args()
 
     failed = False
+    # One timing session a view, all side by side.
+    sessions = {name: start_session(*name.split("_"), arguments.threads) for name in arguments.names}
     for name in arguments.names:
         mode, corner = name.split("_")
         path = os.path.join(arguments.views, f"{arguments.design}_{name}.lib")
         pins, arcs = view_arcs(path)
-        timed, untimed = timed_ports(mode, corner, arguments.threads)
+        timed, untimed = timed_ports(mode, corner, sessions[name])
         missing = sorted(timed - arcs)
         unknown = sorted((timed | untimed) - pins)
         print(f"{name}: {len(timed & arcs)} of {len(timed)} timed ports carry arcs, "

@@ -10,6 +10,29 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use *_ASAP7_75t_SL
 set_wire_rc -clock -layer M5
 
+# CLOCK NETWORK
+# Repair keeps the clock gates and clock buffers as the tree stage left
+# them. Setup repair once swapped three bank-group gates to SLVT, which
+# clocked their branches 12 to 13 ps earlier than the balanced tree had
+# them (run record "Release 1.1 flow, first run through"). The mark stays
+# in the database for the later stages.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set clock_cell [string match ICG* [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+      set clock_cell 1
+    }
+  }
+  if {$clock_cell} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "CTS $kept clock gates and clock buffers kept from repair"
+
 # FUNCTIONAL CONSTRAINTS
 read_timing constraints/func.sdc placement
 

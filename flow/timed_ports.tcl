@@ -8,8 +8,18 @@ set mode $::env(VIEW_MODE)
 set ::env(SIGNOFF_MODE) $mode
 read_physical
 read_corners $::env(VIEW_CORNER)
-read_db $::env(RESULTS_DIR)/10_final.odb
-read_timing constraints/$mode.sdc $::env(RESULTS_DIR)/final.spef
+# The final database and its extraction unless VIEW_DB and VIEW_WIRES name
+# others (a wire estimate: placement or global_routing). Whether a port has
+# a timed path does not depend on the wires.
+set db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$::env(RESULTS_DIR)/10_final.odb"}]
+set wires [expr {[info exists ::env(VIEW_WIRES)] ? $::env(VIEW_WIRES) : "$::env(RESULTS_DIR)/final.spef"}]
+read_db $db
+if {$wires ne "placement"} {
+  read_timing constraints/$mode.sdc $wires
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_timing constraints/$mode.sdc placement
+}
 
 set clock_ports {}
 foreach clock [all_clocks] {

@@ -222,3 +222,13 @@ reached.
      - 0
      - 13,768 cells, 11,798 macros
      - Shift hold by ECO, and release 1.0
+   * - release 1.1 flow, tree and global route (clk alone, balanced branches, hold at global route), first detailed route
+     - ``7f38f0f``
+     - detailed route, unfinished when the session ended (3,943 violations after three passes); global route: setup -12.7 ps at SS, hold +16.4 ps in func and +19.0 ps in shift on the estimate
+     - -12.7
+     - -0.227
+     - 16.4 (19.0 in shift)
+     - 0
+     - --
+     - 106,552 cells
+     - Release 1.1 flow, first run through
