@@ -131,7 +131,7 @@ through".
      - closed by, or open
    * - 1
      - Each gated branch's mean arrival at the core registers' mean within a derived tolerance at SS and FF, on the routed database; branch report carried to the routed block; crossing paths and gate enables reported.
-     - Open. Tolerance derived (7 ps at FF, 10 ps at SS) and met on the tree at FF; bank group 3 is 12.1 ps late at SS on the tree. Crossing paths and gate enables reported on the repaired tree (eighth record); no routed database yet, and no release 1.0 figures of those paths to compare with.
+     - Open. Tolerance derived (7 ps at FF, 10 ps at SS) and met on the tree and, with the clock cells swapped back after repair, on the repaired tree at FF; bank group 3 is 11.8 to 12.1 ps late at SS. Crossing paths and gate enables reported on the repaired tree (eighth record); no routed database yet, and no release 1.0 figures of those paths to compare with.
    * - 2
      - Every session reads the flop libraries without the ICG condition and the wires before the constraints; loading in one file; the shift session finds the paths to ``axi_rdata[12]``.
      - Closed by ``flow/corners.tcl`` and ``flow/shift_axi_paths.tcl`` on the tree database: 0 paths with the kit's libraries, 1 with the flow's (eighth record).

@@ -75,11 +75,11 @@ BACKEND_COMMON := flow/config.mk flow/libraries.tcl flow/corners.tcl constraints
 $(R)/cts.key: $(R)/dplace.key FORCE
 	$(call make_key,$(CTS_SETTINGS),$< $(BACKEND_COMMON) constraints/shift.sdc flow/branches.tcl flow/cts.tcl flow/cts_repair.tcl)
 $(R)/grt.key: $(R)/cts.key FORCE
-	$(call make_key,$(GRT_SETTINGS),$< $(BACKEND_COMMON) constraints/shift.sdc flow/grt.tcl)
+	$(call make_key,$(GRT_SETTINGS),$< $(BACKEND_COMMON) constraints/shift.sdc flow/branches.tcl flow/grt.tcl)
 $(R)/drt.key: $(R)/grt.key FORCE
 	$(call make_key,$(DRT_SETTINGS),$< $(BACKEND_COMMON) flow/drt.tcl)
 $(R)/eco.key: $(R)/drt.key FORCE
-	$(call make_key,$(ECO_SETTINGS),$< $(BACKEND_COMMON) flow/eco_extract.tcl flow/eco.tcl flow/eco_apply.tcl constraints/shift.sdc flow/eco_hold.tcl)
+	$(call make_key,$(ECO_SETTINGS),$< $(BACKEND_COMMON) flow/branches.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_apply.tcl constraints/shift.sdc flow/eco_hold.tcl)
 $(R)/finish.key: $(R)/eco.key FORCE
 	$(call make_key,$(FINISH_SETTINGS),$< $(BACKEND_COMMON) flow/finish.tcl)
 $(R)/gds.key: $(R)/finish.key FORCE

@@ -102,3 +102,53 @@ proc write_hold_endpoints {path scene limit_ps} {
   }
   close $file
 }
+
+# CLOCK CELLS
+# Repair swaps a clock gate or clock buffer to a faster flavour where a path
+# through it gains, and the branch behind it then arrives early: setup
+# repair after the tree once swapped three bank-group gates to SLVT and
+# undid their balance by 11 to 13 ps (run record "Release 1.1 flow, first
+# run through"). A "do not touch" mark on them stops the repair of the
+# nets that they load (RSZ-3006 on the scan enable), so each repair is
+# followed by swapping them back. clock_cells gives {instance master} of
+# every clock gate and every driver of a clock net.
+proc clock_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_cell [string match ICG* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+        set clock_cell 1
+      }
+    }
+    if {$clock_cell} {
+      dict set found [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $found
+}
+
+# A swap made through the database leaves the timing of the nets around
+# the cell as it was, so the caller's refresh (an estimate or the
+# extraction again) runs after any swap back.
+proc restore_clock_cells {masters label refresh} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 49 "clock cell $name was removed by $label"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [$db findMaster $master]
+      incr restored
+    }
+  }
+  puts "CLOCK CELLS $restored restored after $label"
+  if {$restored} {
+    uplevel #0 $refresh
+  }
+}

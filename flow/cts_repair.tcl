@@ -11,27 +11,10 @@ set_dont_use *_ASAP7_75t_SL
 set_wire_rc -clock -layer M5
 
 # CLOCK NETWORK
-# Repair keeps the clock gates and clock buffers as the tree stage left
-# them. Setup repair once swapped three bank-group gates to SLVT, which
-# clocked their branches 12 to 13 ps earlier than the balanced tree had
-# them (run record "Release 1.1 flow, first run through"). The mark stays
-# in the database for the later stages.
-set kept 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set clock_cell [string match ICG* [[$inst getMaster] getName]]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
-      set clock_cell 1
-    }
-  }
-  if {$clock_cell} {
-    $inst setDoNotTouch 1
-    incr kept
-  }
-}
-puts "CTS $kept clock gates and clock buffers kept from repair"
+# Repair keeps the clock gates and clock buffers of the tree stage (see
+# clock_cells in branches.tcl).
+set clock_masters [clock_cells]
+puts "CTS [dict size $clock_masters] clock gates and clock buffers kept from repair"
 
 # FUNCTIONAL CONSTRAINTS
 read_timing constraints/func.sdc placement
@@ -58,13 +41,16 @@ report_corners "before repair"
 # design still far from closing reaches routing in a bounded time. The
 # hold delay cells are freed only for the hold pass.
 repair_design
+restore_clock_cells $clock_masters "design repair" {estimate_parasitics -placement}
 unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns $::env(CTS_SETUP_TNS_PERCENT) \
   -skip_last_gasp -verbose
+restore_clock_cells $clock_masters "setup repair" {estimate_parasitics -placement}
 set_dont_use *_ASAP7_75t_SL
 report_corners "before hold repair"
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -verbose
+restore_clock_cells $clock_masters "hold repair" {estimate_parasitics -placement}
 set_dont_use $::env(HOLD_CELLS)
 
 # LEGALIZATION

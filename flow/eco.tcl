@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/branches.tcl
 
 set results $::env(RESULTS_DIR)
 read_physical
@@ -7,6 +8,7 @@ read_db $results/9_drt.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 read_timing constraints/func.sdc $results/9_drt.spef
+set clock_masters [clock_cells]
 
 proc report_corners {label} {
   foreach corner {ss ff} {
@@ -103,6 +105,11 @@ puts "ECO $swapped drivers swapped to SLVT for slew"
 # every net its route. The parasitics of a net whose driver changed are
 # read again from the extraction afterwards.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence vt_swap -verbose
+restore_clock_cells $clock_masters "setup repair" {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $results/9_drt.spef
+  }
+}
 foreach corner {ss ff} {
   read_spef -corner $corner $results/9_drt.spef
 }

@@ -8,6 +8,7 @@ read_db $results/7_cts.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use *_ASAP7_75t_SL
+set clock_masters [clock_cells]
 
 proc report_corners {label} {
   foreach corner {ss ff} {
@@ -39,6 +40,7 @@ report_corners "after routing"
 # Each repair moves cells, so the moved nets are routed again around the
 # legalization.
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN_PCT)
+restore_clock_cells $clock_masters "design repair" {estimate_parasitics -global_routing}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/logs/8_grt_congestion_design.rpt
@@ -47,10 +49,12 @@ estimate_parasitics -global_routing
 unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns $::env(GRT_SETUP_TNS_PERCENT) \
   -skip_last_gasp -verbose
+restore_clock_cells $clock_masters "setup repair" {estimate_parasitics -global_routing}
 set_dont_use *_ASAP7_75t_SL
 report_corners "before hold repair"
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -verbose
+restore_clock_cells $clock_masters "functional hold repair" {estimate_parasitics -global_routing}
 set_dont_use $::env(HOLD_CELLS)
 global_route -start_incremental
 detailed_placement
@@ -80,6 +84,7 @@ read_timing constraints/shift.sdc global_routing
 report_corners "before repair"
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(GRT_SHIFT_HOLD_MARGIN_PS) -verbose
+restore_clock_cells $clock_masters "shift hold repair" {estimate_parasitics -global_routing}
 set_dont_use $::env(HOLD_CELLS)
 global_route -start_incremental
 detailed_placement

@@ -1,11 +1,14 @@
 Release 1.1 flow, first run through
 ===================================
 
-This run took the release 1.1 flow from a clean build folder on a new
-machine through synthesis, placement, the tree, global route, detailed
-route, the ECO stage, the final database, the hand-off views and a whole
-sign-off run. Every figure here names the log or report that gave it; all
-are from this run unless a line says otherwise.
+This run took the release 1.1 flow (commit ``7f38f0f``) from a clean
+build folder on a new machine through synthesis, placement, the tree and
+global route, and into a detailed route that was stopped unfinished. The
+ECO stage, the final database, the new views and a sign-off run were not
+reached. Trials on copies of the tree database followed (commit of this
+record). Every figure here names the log or report that gave it; all are
+from this run unless a line says otherwise. Nothing here is signed off:
+release 1.0 (``97b36a9``) remains the signed-off state.
 
 The functional mode in the flow's sessions
 ------------------------------------------
@@ -112,9 +115,60 @@ tree. The masters of the gates in the three databases show why:
 
 Setup repair after the tree ("Resized 1698 instances: ... 1692 VT") swapped
 three gates, and three clock buffers, to other flavours. The balance was
-thus undone before routing. ``flow/cts_repair.tcl`` now marks every clock
-gate and every driver of a clock net "do not touch" before any repair;
-that change came after this run and has not run yet.
+thus undone before routing.
+
+A first fix marked every clock gate and every driver of a clock net "do
+not touch" before the repair. On a copy of the tree database the design
+repair then stopped at once:
+
+.. code-block:: text
+
+   CTS 751 clock gates and clock buffers kept from repair
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'gen_group\[0\].group.clock_gate.gate/SE' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net14339
+
+A mark on an instance also bars buffering in front of its inputs, here the
+scan enable. The flow now records the masters of the clock cells before
+the repairs of the tree, global-route and ECO stages, and swaps any that a
+repair changed back after it (``clock_cells`` and
+``restore_clock_cells`` in ``flow/branches.tcl``).
+
+A first trial of that on a copy of the tree database ended with hold at
+-16.2 ps at FF after repair (+10.8 ps in the run above): the swap through
+the database left the timing around the gates as it was, so the hold
+repair worked on the faster gates' arrivals ("before hold repair" hold TNS
+-11,557 ns at SS, where the true figure is -16,583). ``restore_clock_cells``
+now takes the caller's refresh (the estimate, or the extraction in the
+ECO) and runs it after any swap back. The second trial, ``flow/cts_repair.tcl``
+of this commit on a copy of ``7_cts_tree.odb``, 8 threads:
+
+.. code-block:: text
+
+   CTS 751 clock gates and clock buffers kept from repair
+   CLOCK CELLS 0 restored after design repair
+   CLOCK CELLS 8 restored after setup repair
+   CTS before hold repair, ss: setup WNS -7.2 TNS -43.5, hold WNS -81.1 TNS -16583.3 ps
+   [INFO RSZ-0032] Inserted 2307 hold buffers.
+   CLOCK CELLS 0 restored after hold repair
+   CTS after repair, ss: setup WNS -12.8 TNS -148.3, hold WNS 30.9 TNS 0.0 ps
+   CTS after repair, ff: setup WNS 222.5 TNS 0.0, hold WNS 10.8 TNS 0.0 ps
+
+and ``flow/report_branches.tcl`` in ``shift`` on its result, against the
+free branch:
+
+.. code-block:: text
+
+   branch           balanced tree (FF / SS)   after repair, restored (FF / SS)
+   AXI gate         -6.8 / -4.8 ps             -7.0 / -4.8 ps
+   bank group 0     +1.8 / +5.8 ps             +1.8 / +6.0 ps
+   bank group 1     -6.5 / -6.7 ps             -6.6 / -6.3 ps
+   bank group 2     -2.2 / +7.4 ps             -2.0 / +8.5 ps
+   bank group 3     +0.3 / +12.1 ps            +0.0 / +11.8 ps
+
+The repair now keeps the balance: every gated branch is within the 7 ps
+tolerance at FF, and at SS all but bank group 3 (+11.8 ps against 10 ps)
+are within theirs. The global-route and ECO stages restore the same way;
+they have not run with it.
 
 Crossing paths and clock gate enables on the repaired tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,9 +309,12 @@ than any before it:
    [INFO DRT-0199]   Number of violations = 5167.
    [INFO DRT-0199]   Number of violations = 3943.
 
-The first pass alone took 34 minutes, and the next two about 40 and 25.
-The route was still running when the session ended, so no routed database
-of this flow exists, and nothing after it (ECO, final database, views,
+The first pass alone took 34 minutes, and the next two 40 and 25 (peak
+36.2 GB). The route was stopped at half of its fourth pass (2,897
+violations), after 1 h 52 min, since it could no longer reach a routed
+database, the ECO and a sign-off run within the session, and the machine
+was wanted for a trial of the repair fix below. No routed database of
+this flow exists, and nothing after it (ECO, final database, views,
 routed branch report, estimate-against-routed hold, sign-off) has run.
 Why this route is slower was not analysed: the global-route database has
 fewer cells than the fifth run's at the same stage (106,552 against

@@ -224,7 +224,7 @@ reached.
      - Shift hold by ECO, and release 1.0
    * - release 1.1 flow, tree and global route (clk alone, balanced branches, hold at global route), first detailed route
      - ``7f38f0f``
-     - detailed route, unfinished when the session ended (3,943 violations after three passes); global route: setup -12.7 ps at SS, hold +16.4 ps in func and +19.0 ps in shift on the estimate
+     - detailed route, stopped at half of its fourth pass (2,897 violations); global route: setup -12.7 ps at SS, hold +16.4 ps in func and +19.0 ps in shift on the estimate
      - -12.7
      - -0.227
      - 16.4 (19.0 in shift)
