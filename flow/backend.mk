@@ -46,6 +46,11 @@ export FILL_CELLS = $(call flavours,FILLER FILLERxp5)
 
 # DETAILED ROUTE
 export DRT_END_ITERATION = 30
+# The whole-block route runs alone on the machine's 15 cores: 8 threads
+# took 34 minutes for the first pass alone (run record "Release 1.1 flow,
+# first run through") at 7.6 cores busy on average. The count is pinned,
+# so that a rebuild repeats the route exactly.
+export DRT_THREADS = 12
 
 # ECO
 # The routed database is repaired on its extracted wires, first by
@@ -63,7 +68,7 @@ export HANDOFF_VIEWS = func_SS func_TT func_FF shift_SS shift_FF
 
 CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER CTS_MACRO_RADIUS CTS_SETUP_MARGIN_PS CTS_SETUP_TNS_PERCENT CTS_HOLD_MARGIN_PS CTS_BALANCE_BUFFERS HOLD_CELLS
 GRT_SETTINGS := GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN_PCT GRT_SETUP_MARGIN_PS GRT_SETUP_TNS_PERCENT GRT_HOLD_MARGIN_PS GRT_SHIFT_HOLD_MARGIN_PS HOLD_CELLS
-DRT_SETTINGS := DECAP_CELLS FILL_CELLS DRT_END_ITERATION
+DRT_SETTINGS := DECAP_CELLS FILL_CELLS DRT_END_ITERATION DRT_THREADS
 ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_CELL DRT_END_ITERATION
 FINISH_SETTINGS := FILL_CELLS
 HANDOFF_SETTINGS := HANDOFF_VIEWS
@@ -98,7 +103,7 @@ $(R)/8_grt.odb: $(R)/grt.key $(R)/7_cts.odb
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOG)/8_grt.log
 
 $(R)/9_drt.odb: $(R)/drt.key $(R)/8_grt.odb
-	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOG)/9_drt.log
+	$(subst -threads $(THREADS),-threads $(DRT_THREADS),$(OPENROAD)) flow/drt.tcl 2>&1 | tee $(LOG)/9_drt.log
 
 $(R)/9_eco.odb: $(R)/eco.key $(R)/9_drt.odb
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOG)/9_eco_extract.log
