@@ -62,6 +62,10 @@ export ECO_SETUP_MARGIN_PS = 10
 # cell routes nothing; one that does routes only the changed nets.
 export ECO_HOLD_MARGIN_PS = 9
 export ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R
+# A net still over the slew limit at SS after the swaps gets a stronger
+# driver (flow/eco_slew.tcl) that leaves 5% of the 320 ps limit, the share
+# by which routed slews have read above the global-route estimate.
+export ECO_SLEW_MARGIN_PS = 16
 
 # HAND-OFF
 export HANDOFF_VIEWS = func_SS func_TT func_FF shift_SS shift_FF
@@ -69,7 +73,7 @@ export HANDOFF_VIEWS = func_SS func_TT func_FF shift_SS shift_FF
 CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER CTS_MACRO_RADIUS CTS_SETUP_MARGIN_PS CTS_SETUP_TNS_PERCENT CTS_HOLD_MARGIN_PS CTS_BALANCE_BUFFERS HOLD_CELLS
 GRT_SETTINGS := GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN_PCT GRT_SETUP_MARGIN_PS GRT_SETUP_TNS_PERCENT GRT_HOLD_MARGIN_PS GRT_SHIFT_HOLD_MARGIN_PS HOLD_CELLS
 DRT_SETTINGS := DECAP_CELLS FILL_CELLS DRT_END_ITERATION DRT_THREADS
-ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_CELL DRT_END_ITERATION
+ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_CELL ECO_SLEW_MARGIN_PS DRT_END_ITERATION
 FINISH_SETTINGS := FILL_CELLS
 HANDOFF_SETTINGS := HANDOFF_VIEWS
 BACKEND_COMMON := flow/config.mk flow/libraries.tcl flow/corners.tcl constraints/func.sdc constraints/environment.tcl
@@ -84,7 +88,7 @@ $(R)/grt.key: $(R)/cts.key FORCE
 $(R)/drt.key: $(R)/grt.key FORCE
 	$(call make_key,$(DRT_SETTINGS),$< $(BACKEND_COMMON) flow/drt.tcl)
 $(R)/eco.key: $(R)/drt.key FORCE
-	$(call make_key,$(ECO_SETTINGS),$< $(BACKEND_COMMON) flow/branches.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_apply.tcl constraints/shift.sdc flow/eco_hold.tcl)
+	$(call make_key,$(ECO_SETTINGS),$< $(BACKEND_COMMON) flow/branches.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_apply.tcl flow/eco_slew.tcl constraints/shift.sdc flow/eco_hold.tcl)
 $(R)/finish.key: $(R)/eco.key FORCE
 	$(call make_key,$(FINISH_SETTINGS),$< $(BACKEND_COMMON) flow/finish.tcl)
 $(R)/gds.key: $(R)/finish.key FORCE
@@ -109,6 +113,7 @@ $(R)/9_eco.odb: $(R)/eco.key $(R)/9_drt.odb
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOG)/9_eco_extract.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOG)/9_eco.log
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOG)/9_eco_apply.log
+	$(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(LOG)/9_eco_slew.log
 	ECO_HOLD_MODE=func ECO_HOLD_FROM=9_eco_swapped ECO_HOLD_FROM_SPEF=9_drt ECO_HOLD_TO=9_eco_func \
 	  $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOG)/9_eco_hold_func.log
 	ECO_HOLD_MODE=shift ECO_HOLD_FROM=9_eco_func ECO_HOLD_FROM_SPEF=9_eco_func ECO_HOLD_TO=9_eco \

@@ -25,6 +25,23 @@ puts [format "ECO hold %s before insertion: hold WNS %.1f ps" $mode [worst_hold]
 # routes again only the nets whose pins change, and gives them guides.
 global_route -start_incremental
 
+# SLEW BY SIZE
+# The functional session first makes the driver changes that the slew
+# session chose at SS (flow/eco_slew.tcl), so that hold is judged on them.
+set resized {}
+if {$mode eq "func"} {
+  set file [open $results/9_eco_resizes.txt]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name master
+    set cell [get_cells $name]
+    replace_cell $cell $master
+    lappend resized [[sta::sta_to_db_inst $cell] getName]
+  }
+  close $file
+  puts "ECO hold func: [llength $resized] drivers resized for slew: $resized"
+}
+
 # DELAY CELLS
 # A hold cell goes in front of the endpoint, or in front of the output
 # buffer where the endpoint is a port, so that the port keeps its driver.
@@ -60,7 +77,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   if {![llength $loads]} break
   foreach name $loads {
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $name] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -83,12 +100,13 @@ if {[llength $inserted] != $count} {
 puts "ECO hold $count delay cells inserted: [lsort -dictionary $inserted]"
 
 # PLACEMENT
-# Fill and decap cells around each new cell make room for it. Every other
-# cell is locked, so that legalization moves only the new ones.
+# Fill and decap cells around each new or resized cell make room for it.
+# Every other cell is locked, so that legalization moves only those.
 set block [ord::get_db_block]
 set reach_x [ord::microns_to_dbu 2]
 set reach_y [ord::microns_to_dbu 0.6]
-foreach name $inserted {
+set moved [concat $inserted $resized]
+foreach name $moved {
   lassign [[$block findInst $name] getLocation] x y
   foreach inst [$block getInsts] {
     if {![regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]} continue
@@ -101,7 +119,7 @@ foreach name $inserted {
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $inserted [$inst getName]] < 0} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved [$inst getName]] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -113,8 +131,10 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
-# Only the nets that the new cells changed are routed again. Every other
-# net keeps its wires, and the router works on the changed ones alone.
+# Only the nets that the new or resized cells changed are routed again
+# (the resizer removes their wires while incremental global routing is
+# open). Every other net keeps its wires, and the router works on the
+# changed ones alone.
 global_route -end_incremental
 # The router has stopped an incremental run on DRT-1231 at pins that no
 # edit touched (the run record "Shift hold by ECO, and release 1.0"). Each
@@ -152,7 +172,7 @@ proc route_changed_nets {violations} {
   }
   utl::error FLW 49 "detailed route stopped on DRT-1231 in three attempts"
 }
-if {$count} {
+if {$count || [llength $resized]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   route_changed_nets $results/logs/9_eco_hold_${mode}_violations.rpt
   set markers 0
@@ -170,7 +190,7 @@ write_db $target.odb
 # EXTRACTED CHECK
 # Extraction drops the router's patches, so it comes after the database is
 # written. Without a new cell, the wires are those of the source.
-if {$count} {
+if {$count || [llength $resized]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $target.spef
