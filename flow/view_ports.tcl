@@ -16,6 +16,18 @@ read_db $results/10_final.odb
 read_timing $results/handoff/${mode}_no_drivers_$corner.sdc $results/final.spef
 set_clock_latency -source 0 [all_clocks]
 
+proc first_path_property {paths property} {
+  if {![llength $paths]} {
+    return ""
+  }
+  set path [lindex $paths 0]
+  if {$property eq "arrival"} {
+    # A path end has no arrival of its own: its last point has.
+    return [get_property [lindex [get_property $path points] end] arrival]
+  }
+  return [get_property $path $property]
+}
+
 set period [get_property [get_clocks clk] period]
 set setup_uncertainty 33
 set hold_uncertainty 8
@@ -23,25 +35,23 @@ foreach name $::env(VIEW_PORTS) {
   set port [get_ports $name]
   if {[get_property $port direction] eq "input"} {
     set_input_delay 0 -clock clk $port
-    set setup [find_timing_paths -from $port -path_delay max]
-    set hold [find_timing_paths -from $port -path_delay min]
-    if {![llength $setup] || ![llength $hold]} {
+    # Each figure is read before the next query, which frees the paths of
+    # the one before.
+    set setup_slack [first_path_property [find_timing_paths -from $port -path_delay max] slack]
+    set hold_slack [first_path_property [find_timing_paths -from $port -path_delay min] slack]
+    if {$setup_slack eq "" || $hold_slack eq ""} {
       puts "INCONTEXT $name no path"
       continue
     }
-    set setup_slack [get_property [lindex $setup 0] slack]
-    set hold_slack [get_property [lindex $hold 0] slack]
     puts [format "INCONTEXT %s setup %.2f hold %.2f" $name \
       [expr {$period - $setup_slack - $setup_uncertainty}] [expr {-$hold_slack - $hold_uncertainty}]]
   } else {
-    set late [find_timing_paths -to $port -path_delay max]
-    set early [find_timing_paths -to $port -path_delay min]
-    if {![llength $late] || ![llength $early]} {
+    set late [first_path_property [find_timing_paths -to $port -path_delay max] arrival]
+    set early [first_path_property [find_timing_paths -to $port -path_delay min] arrival]
+    if {$late eq "" || $early eq ""} {
       puts "INCONTEXT $name no path"
       continue
     }
-    puts [format "INCONTEXT %s late %.2f early %.2f" $name \
-      [get_property [lindex $late 0] arrival] \
-      [get_property [lindex $early 0] arrival]]
+    puts [format "INCONTEXT %s late %.2f early %.2f" $name $late $early]
   }
 }

@@ -232,3 +232,13 @@ reached.
      - --
      - 106,552 cells
      - Release 1.1 flow, first run through
+   * - release 1.1 flow, routed (clock cells kept after repair, DRT at 12 threads, ECO resize and one hold cell)
+     - ``b0809f5``, ``a33b80c``
+     - final database and a whole sign-off run; ECO route left 106 router violations
+     - +10.2
+     - 0
+     - 14.2 (14.2 in shift)
+     - 0
+     - 106 (router)
+     - 106,522 cells
+     - Release 1.1 flow, routed
