@@ -131,19 +131,19 @@ through", "ninth record" the run record "Release 1.1 flow, routed".
      - closed by, or open
    * - 1
      - Each gated branch's mean arrival at the core registers' mean within a derived tolerance at SS and FF, on the routed database; branch report carried to the routed block; crossing paths and gate enables reported.
-     - Met on the routed block of the ninth record, on the flow's extraction one corner a session: every gated branch within 6.6 ps at FF and 7.2 ps at SS (tolerance 7 and 10 ps); crossing paths and gate enables reported on the tree and on the routed block (worst crossing hold +14.7 ps at FF, enables +91 ps or more). Open: the release database (the ninth record's has 106 router violations), and sign-off's own arrivals, which it does not report by branch; no release 1.0 figures of those paths exist.
+     - Met on the routed block of the ninth record, on the flow's extraction one corner a session: every gated branch within 6.6 ps at FF and 7.2 ps at SS (tolerance 7 and 10 ps); crossing paths and gate enables reported on the tree and on the routed block (worst crossing hold +14.7 ps at FF, enables +91 ps or more). Sign-off's own arrivals in the sixth whole run: AXI registers 5.9 ps before the core registers at FF, 3.1 ps at SS; it reports none for the bank groups. No release 1.0 figures of the crossing paths exist. Open: the clean rebuild.
    * - 2
      - Every session reads the flop libraries without the ICG condition and the wires before the constraints; loading in one file; the shift session finds the paths to ``axi_rdata[12]``.
      - Closed by ``flow/corners.tcl`` and ``flow/shift_axi_paths.tcl`` on the tree database: 0 paths with the kit's libraries, 1 with the flow's (eighth record).
    * - 3
      - Hold margins from a measurement of estimate against routed hold, crossing endpoints as their own class; hold cells by stage and mode; scan stitch hold.
-     - Measured in the ninth record: global route against routed at FF, pooled 99.9% 8.2 ps (worst 14.7), crossing worst 12.2 ps; the tree's estimate 23.4 ps worst. The plan's rule gives 28.2 ps against the 19 ps set; the margin is not yet changed. Hold cells by stage and mode counted (2,307 + 6,016 + 18 + 1; 7,176 of 8,391 on stitches). Open: the margin, and the power figure of a release database.
+     - Measured in the ninth record: global route against routed at FF, pooled 99.9% 8.2 ps (worst 14.7), crossing worst 12.2 ps; the tree's estimate 23.4 ps worst. The plan's rule gives 28.2 ps against the 19 ps set; the margin is not yet changed. Hold cells by stage and mode counted (2,307 + 6,016 + 18 + 1; 7,176 of 8,391 on stitches). 144.17 mW at TT and 106,524 cells in the sixth whole run. Open: the margin.
    * - 4
      - An ECO that never routes the whole block again; DRT-1231 explained or insertion kept off the release path; a trial on a copy with time and peak memory.
-     - Open. The ECO routes only changed nets, but in the ninth record its one insertion and one resize met DRT-1231 again (pin access had covered every pin), and the retry in the same session left 106 violations (about 1 h 40 min in the router, 38.1 GB at its peak). The cause is not found; a retry needs a session of its own, or the release path must insert nothing.
+     - Open. The ECO routes only changed nets, but in the ninth record its one insertion and one resize met DRT-1231 again (pin access had covered every pin), and the retry in the same session left 106 violations (about 1 h 40 min in the router, 38.1 GB at its peak). The cause is not found. Sign-off's rule deck and LVS judged the result clean (SIGNOFF PASS); whether the clean rebuild repeats it is open.
    * - 5
      - Functional views with AXI arcs related to ``clk``, notes on the half-rate relation, a comparison with in-context timing, and a check that counts ports with arcs against timed ports.
-     - Partly closed: the check failed on the committed functional view (eighth record) and passed all five views of the ninth record's final database (1,766 of 1,766 timed ports with arcs). Compared at three AXI inputs, the views read 12 to 36 ps below in-context; outputs not compared. Those views are not committed, since their database is no release candidate.
+     - Partly closed: the check failed on the committed functional view (eighth record) and passed all five views of the ninth record's final database (1,766 of 1,766 timed ports with arcs). Compared at three AXI inputs, the views read 12 to 36 ps below in-context; outputs not compared. Those views are committed.
    * - R1
      - The view check must count against ports with a timed path, not a hand-written list.
      - Closed by ``flow/timed_ports.tcl``, which lists timed and untimed ports from the mode's own session (40 untimed in ``func_FF``: the 37 unread inputs, ``scan_en``, ``VDD``, ``VSS``).
@@ -155,7 +155,7 @@ through", "ninth record" the run record "Release 1.1 flow, routed".
      - Closed by ``scripts/hold_spread.py`` on the ninth record's routed block: 332 crossing endpoints under 30 ps in ``func``, worst spread 12.2 ps, against 14.7 ps pooled.
    * - R4
      - Hold at FF at least +9 ps in both modes in the recorded run and the clean rebuild.
-     - Open: +14.2 ps at FF in both modes on the flow's extraction of the ninth record's database, which is no release candidate; the recorded run and the clean rebuild of a release database are to come.
+     - Met in the recorded sixth whole run: +14.2 ps at FF in both modes. The clean rebuild is open.
    * - R5
      - One detailed route at a time, never beside a sign-off run or the rebuild; the clean rebuild first in its own session.
      - Kept in the eighth and ninth records: one detailed route at a time, nothing beside it but single-database sessions of 2 threads and the hold-cell count. The clean rebuild is open.

@@ -197,19 +197,19 @@ so the AXI clock runs through either reset as long as ``clk`` and
 In scan shift, ``scan_en`` holds every clock gate in the block open, and both
 domains shift on ``clk`` at 10 ns.
 
-In the fifth full sign-off run (commit ``a335878``, the routed database of
-``63294e0``) the block meets hold at FF by +10.3 ps in the functional mode
-and by +9.3 ps in shift, 8 ps of hold uncertainty included. In shift the
-AXI registers are clocked about 46 ps before the core registers that the
-shift budgets count from, and a delay cell in front of each AXI output
-buffer that needed one keeps those ports at +8.9 ps or more on the flow's
-extraction. The chip's scan clock to the block and its hold budget on the
-AXI outputs in shift must not take more than the margin in the table above.
-Release 1.0 (commit ``97b36a9``), rebuilt from a clean checkout to the same
-figures as its whole run, meets hold by +11.3 ps in func and only +1.6 ps in
-shift. Flat timing of a top level on this kit has read hold inside a block
-4 to 6 ps worse than the block alone, which that shift figure does not
-cover.
+In the sixth full sign-off run (the routed database of commit
+``a33b80c``, run record "Release 1.1 flow, routed") the block meets hold at
+FF by +14.2 ps in both modes, 8 ps of hold uncertainty included, with no
+delay cell at the AXI outputs: the AXI registers are clocked 5.9 ps before
+the core registers at FF and 3.1 ps at SS, by sign-off's mean arrivals. That is
+9.2 ps above the 5 ps aimed for, more than the 4 to 6 ps by which flat
+timing of a top level on this kit has read hold inside a block worse than
+the block alone. The chip's scan clock to the block and its
+hold budget on the AXI outputs in shift must not take more than the margin
+in the table above. Release 1.0 (commit ``97b36a9``) meets hold by +11.3 ps
+in func and only +1.6 ps in shift, which does not cover that difference;
+the fifth run met +10.3 and +9.3 ps with 35 delay cells at the AXI
+outputs.
 
 
 Resets

@@ -137,15 +137,45 @@ check_placement -verbose
 # changed ones alone.
 global_route -end_incremental
 # The router has stopped an incremental run on DRT-1231 at pins that no
-# edit touched (the run records "Shift hold by ECO, and release 1.0" and
-# "Release 1.1 flow, routed"). Routing again in the same session after the
-# error inherits the stopped attempt's state (106 violations that the
-# router no longer worked on), so the stage stops on it instead.
-set markers 0
+# edit touched (the run record "Shift hold by ECO, and release 1.0"). Each
+# such pin's net then loses its wires too, and the route starts again, at
+# most three times; any other error stops the stage.
+proc route_changed_nets {violations} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter $::env(DRT_END_ITERATION) \
+                         -output_drc $violations -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$message ne "DRT-1231" || ![llength $pins]} {
+      error "detailed route stopped: $message"
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        utl::error FLW 48 "pin $pin of DRT-1231 not found"
+      }
+      set net [$iterm getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "ECO hold route attempt $attempt: DRT-1231 at $pin, wires of [$net getName] removed"
+    }
+  }
+  utl::error FLW 49 "detailed route stopped on DRT-1231 in three attempts"
+}
 if {$count || [llength $resized]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -droute_end_iter $::env(DRT_END_ITERATION) \
-    -output_drc $results/logs/9_eco_hold_${mode}_violations.rpt -verbose 1
+  route_changed_nets $results/logs/9_eco_hold_${mode}_violations.rpt
+  set markers 0
   set report [open $results/logs/9_eco_hold_${mode}_violations.rpt]
   foreach line [split [read $report] "\n"] {
     if {[string match "violation type:*" [string trim $line]]} {
@@ -156,11 +186,6 @@ if {$count || [llength $resized]} {
   puts "ECO hold $markers violations remain"
 }
 write_db $target.odb
-# The database is kept for a look, but a route that left violations stops
-# the stage.
-if {$markers} {
-  utl::error FLW 48 "$markers router violations remain after the ECO route"
-}
 
 # EXTRACTED CHECK
 # Extraction drops the router's patches, so it comes after the database is

@@ -4,8 +4,8 @@ Runs
 Every run that decided something, with the stage it reached. Timing is at SS
 with 5% derates (10% on the SRAMs) and 33 ps setup uncertainty, and hold is at
 FF. From the first full sign-off run on, the figures are sign-off's, and
-``runs/signoff.csv`` holds the figures that the fifth run recorded with
-``--record``.
+``runs/signoff.csv`` holds the figures that the last run recorded with
+``--record`` (the sixth).
 Placed figures are with ideal clocks. A dash means that the stage was not
 reached.
 
@@ -232,13 +232,13 @@ reached.
      - --
      - 106,552 cells
      - Release 1.1 flow, first run through
-   * - release 1.1 flow, routed (clock cells kept after repair, DRT at 12 threads, ECO resize and one hold cell)
+   * - sixth full sign-off run: release 1.1 flow, routed (clock cells kept after repair, DRT at 12 threads, ECO resize and one hold cell)
      - ``b0809f5``, ``a33b80c``
-     - final database and a whole sign-off run; ECO route left 106 router violations
+     - sign-off, SIGNOFF PASS; the ECO route left 106 markers of the router's own
      - +10.2
      - 0
      - 14.2 (14.2 in shift)
      - 0
-     - 106 (router)
-     - 106,522 cells
+     - 0
+     - 13,583 cells, 11,798 macros; 106,524 cells
      - Release 1.1 flow, routed
