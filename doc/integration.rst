@@ -112,7 +112,7 @@ false paths for hold.
 
 .. port slack table: written by scripts/port_slack.py, do not edit by hand
 
-Worst slack in ps from the fifth full sign-off run (commit ``a335878``, the routed database of ``63294e0``).
+Worst slack in ps from sixth full sign-off run (the routed database of commit ``a33b80c``).
 
 .. list-table::
    :header-rows: 1
@@ -123,55 +123,55 @@ Worst slack in ps from the fifth full sign-off run (commit ``a335878``, the rout
      - shift setup at SS
      - shift hold at FF
    * - ``fetch*`` inputs
-     - 370.1
-     - 19.6
-     - 6649.2
-     - 19.3
+     - 362.4
+     - 22.9
+     - 6641.5
+     - 22.9
    * - ``fetch_ready``, ``pred*``
-     - 77.7
-     - 38.4
-     - 6411.6
-     - 38.6
+     - 155.6
+     - 38.3
+     - 6489.4
+     - 38.3
    * - ``line_in_*``
-     - 258.8
-     - 10.3
-     - 6592.9
-     - 10.0
+     - 235.1
+     - 17.2
+     - 6569.2
+     - 17.2
    * - ``line_out_*``
-     - 123.7
-     - 59.5
-     - 6457.6
-     - 59.7
+     - 178.5
+     - 59.9
+     - 6512.3
+     - 59.9
    * - ``upd_*`` inputs
-     - 19.3
-     - 17.0
-     - 6518.5
-     - 16.7
+     - 23.5
+     - 22.8
+     - 6522.7
+     - 22.8
    * - ``upd_ready``
-     - 118.8
-     - 83.9
-     - 6617.6
-     - 84.2
-   * - AXI4-Lite inputs
-     - 384.2
-     - 17.0
-     - 6055.0
      - 46.1
+     - 81.9
+     - 6544.9
+     - 81.9
+   * - AXI4-Lite inputs
+     - 379.9
+     - 33.3
+     - 6120.8
+     - 19.1
    * - AXI4-Lite outputs
-     - 826.5
-     - 54.5
-     - 6684.8
-     - 9.3
+     - 814.0
+     - 47.5
+     - 6593.5
+     - 41.4
    * - ``rst_n``, ``axi_rst_n``, ``axi_clk_phase``, ``scan_en``, ``scan_in*``
-     - 141.2
-     - 11.9
-     - 6585.4
-     - 11.6
+     - 177.6
+     - 21.2
+     - 6621.7
+     - 21.2
    * - ``scan_out*``
-     - 280.4
-     - 50.8
-     - 6724.3
-     - 51.0
+     - 345.1
+     - 52.1
+     - 6788.9
+     - 52.1
 
 .. end of port slack table
 
