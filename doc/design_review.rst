@@ -143,7 +143,7 @@ through", "ninth record" the run record "Release 1.1 flow, routed".
      - Open. The ECO routes only changed nets, but in the ninth record its one insertion and one resize met DRT-1231 again (pin access had covered every pin), and the retry in the same session left 106 violations (about 1 h 40 min in the router, 38.1 GB at its peak). The cause is not found. Sign-off's rule deck and LVS judged the result clean (SIGNOFF PASS); whether the clean rebuild repeats it is open.
    * - 5
      - Functional views with AXI arcs related to ``clk``, notes on the half-rate relation, a comparison with in-context timing, and a check that counts ports with arcs against timed ports.
-     - Partly closed: the check failed on the committed functional view (eighth record) and passed all five views of the ninth record's final database (1,766 of 1,766 timed ports with arcs). Compared at three AXI inputs, the views read 12 to 36 ps below in-context; outputs not compared. Those views are committed.
+     - Partly closed: the check failed on the committed functional view (eighth record) and passed all five views of the ninth record's final database (1,766 of 1,766 timed ports with arcs). Those views are committed. Compared at three AXI inputs and three outputs (record "Functional views against in-context timing"), the inputs' arcs equal the in-context figures without derates (the views carry none: 12 to 36 ps with them), and each output's one delay is the latest arrival, 29 to 69 ps after the earliest at FF; the integration notes say how a chip allows for both.
    * - R1
      - The view check must count against ports with a timed path, not a hand-written list.
      - Closed by ``flow/timed_ports.tcl``, which lists timed and untimed ports from the mode's own session (40 untimed in ``func_FF``: the 37 unread inputs, ``scan_en``, ``VDD``, ``VSS``).

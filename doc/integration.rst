@@ -310,5 +310,16 @@ whole sign-off run checks that they equal the ones it rebuilt.
    * - SDC
      - the block's constraints by mode (``func`` and ``shift``), with the port budgets above
 
-The SRAM macros have typical views only. Timing through them is derated by
-10%, and every figure in these views that rests on them is an estimate.
+The SRAM macros have typical views only. The block's constraints derate
+timing through them by 10%, and every figure that rests on them is an
+estimate.
+
+The timing views carry none of the block's derates, and each output has one
+clock-to-output delay per edge, the latest. Against the in-context timing
+of the same database (run record "Functional views against in-context
+timing"), the views' setup and hold at the AXI inputs read 12 to 20 ps
+smaller at FF and 20 to 36 ps at SS, and the earliest arrival at the AXI
+outputs compared was 29 to 69 ps before the views' delay at FF. A chip that
+times the block through the views therefore keeps that margin at the
+inputs, and judges hold after the block's outputs from the port slack table
+above or by flat timing with the netlist and parasitics.

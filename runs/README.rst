@@ -242,3 +242,13 @@ reached.
      - 0
      - 13,583 cells, 11,798 macros; 106,524 cells
      - Release 1.1 flow, routed
+   * - functional views against in-context timing (sixth run's database), with and without derates
+     - ``13f6d75`` and the comparison session's changes
+     - comparison only: inputs equal without derates; outputs carry the latest delay only
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Functional views against in-context timing
