@@ -131,16 +131,16 @@ through", "ninth record" the run record "Release 1.1 flow, routed".
      - closed by, or open
    * - 1
      - Each gated branch's mean arrival at the core registers' mean within a derived tolerance at SS and FF, on the routed database; branch report carried to the routed block; crossing paths and gate enables reported.
-     - Met on the routed block of the ninth record, on the flow's extraction one corner a session: every gated branch within 6.6 ps at FF and 7.2 ps at SS (tolerance 7 and 10 ps); crossing paths and gate enables reported on the tree and on the routed block (worst crossing hold +14.7 ps at FF, enables +91 ps or more). Sign-off's own arrivals in the sixth whole run: AXI registers 5.9 ps before the core registers at FF, 3.1 ps at SS; it reports none for the bank groups. No release 1.0 figures of the crossing paths exist. Open: the clean rebuild.
+     - Met on the routed block of the ninth record, on the flow's extraction one corner a session: every gated branch within 6.6 ps at FF and 7.2 ps at SS (tolerance 7 and 10 ps); crossing paths and gate enables reported on the tree and on the routed block (worst crossing hold +14.7 ps at FF, enables +91 ps or more). Sign-off's own arrivals in the sixth whole run: AXI registers 5.9 ps before the core registers at FF, 3.1 ps at SS; it reports none for the bank groups. No release 1.0 figures of the crossing paths exist. The clean rebuild of ``13f6d75`` made the same routed database (run record "Release 1.1, clean rebuild"). Closed.
    * - 2
      - Every session reads the flop libraries without the ICG condition and the wires before the constraints; loading in one file; the shift session finds the paths to ``axi_rdata[12]``.
      - Closed by ``flow/corners.tcl`` and ``flow/shift_axi_paths.tcl`` on the tree database: 0 paths with the kit's libraries, 1 with the flow's (eighth record).
    * - 3
      - Hold margins from a measurement of estimate against routed hold, crossing endpoints as their own class; hold cells by stage and mode; scan stitch hold.
-     - Measured in the ninth record: global route against routed at FF, pooled 99.9% 8.2 ps (worst 14.7), crossing worst 12.2 ps; the tree's estimate 23.4 ps worst. The plan's rule gives 28.2 ps against the 19 ps set; the margin is not yet changed. Hold cells by stage and mode counted (2,307 + 6,016 + 18 + 1; 7,176 of 8,391 on stitches). 144.17 mW at TT and 106,524 cells in the sixth whole run. Open: the margin.
+     - Measured in the ninth record: global route against routed at FF, pooled 99.9% 8.2 ps (worst 14.7), crossing worst 12.2 ps; the tree's estimate 23.4 ps worst. The plan's rule gives 28.2 ps against the 19 ps set, and release 1.1 keeps 19 ps: one functional endpoint then read +8.8 ps routed, and the ECO mended it with one cell. Hold cells by stage and mode counted (2,307 + 6,016 + 18 + 1; 7,176 of 8,391 on stitches). 144.17 mW at TT and 106,524 cells in the sixth whole run and the clean rebuild. Open: a margin set by the rule, which needs another full run.
    * - 4
      - An ECO that never routes the whole block again; DRT-1231 explained or insertion kept off the release path; a trial on a copy with time and peak memory.
-     - Open. The ECO routes only changed nets, but in the ninth record its one insertion and one resize met DRT-1231 again (pin access had covered every pin), and the retry in the same session left 106 violations (about 1 h 40 min in the router, 38.1 GB at its peak). The cause is not found. Sign-off's rule deck and LVS judged the result clean (SIGNOFF PASS); whether the clean rebuild repeats it is open.
+     - Open. The ECO routes only changed nets, but in the ninth record its one insertion and one resize met DRT-1231 again (pin access had covered every pin), and the retry in the same session left 106 violations (about 1 h 40 min in the router, 38.1 GB at its peak). The cause is not found. Sign-off's rule deck and LVS judged the result clean (SIGNOFF PASS), and the clean rebuild repeated the stop, the retry and the 106 markers exactly. No trial on a copy was run; the in-flow ECO is the only measurement. Open: the cause, and insertion on the release path.
    * - 5
      - Functional views with AXI arcs related to ``clk``, notes on the half-rate relation, a comparison with in-context timing, and a check that counts ports with arcs against timed ports.
      - Partly closed: the check failed on the committed functional view (eighth record) and passed all five views of the ninth record's final database (1,766 of 1,766 timed ports with arcs). Those views are committed. Compared at three AXI inputs and three outputs (record "Functional views against in-context timing"), the inputs' arcs equal the in-context figures without derates (the views carry none: 12 to 36 ps with them), and each output's one delay is the latest arrival, 29 to 69 ps after the earliest at FF; the integration notes say how a chip allows for both.
@@ -155,7 +155,7 @@ through", "ninth record" the run record "Release 1.1 flow, routed".
      - Closed by ``scripts/hold_spread.py`` on the ninth record's routed block: 332 crossing endpoints under 30 ps in ``func``, worst spread 12.2 ps, against 14.7 ps pooled.
    * - R4
      - Hold at FF at least +9 ps in both modes in the recorded run and the clean rebuild.
-     - Met in the recorded sixth whole run: +14.2 ps at FF in both modes. The clean rebuild is open.
+     - Closed: +14.2 ps at FF in both modes in the recorded sixth whole run and in the clean rebuild of ``13f6d75`` (run record "Release 1.1, clean rebuild").
    * - R5
      - One detailed route at a time, never beside a sign-off run or the rebuild; the clean rebuild first in its own session.
-     - Kept in the eighth and ninth records: one detailed route at a time, nothing beside it but single-database sessions of 2 threads and the hold-cell count. The clean rebuild is open.
+     - Closed: kept in the eighth and ninth records, and the clean rebuild ran first in a session of its own, with nothing beside its detailed routes (run record "Release 1.1, clean rebuild").

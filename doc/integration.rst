@@ -197,8 +197,10 @@ so the AXI clock runs through either reset as long as ``clk`` and
 In scan shift, ``scan_en`` holds every clock gate in the block open, and both
 domains shift on ``clk`` at 10 ns.
 
-In the sixth full sign-off run (the routed database of commit
-``a33b80c``, run record "Release 1.1 flow, routed") the block meets hold at
+In release 1.1 (commit ``13f6d75``: the sixth full sign-off run on the
+routed database of commit ``a33b80c``, run record "Release 1.1 flow,
+routed", and the clean rebuild of ``13f6d75``, which made the same
+database, run record "Release 1.1, clean rebuild") the block meets hold at
 FF by +14.2 ps in both modes, 8 ps of hold uncertainty included, with no
 delay cell at the AXI outputs: the AXI registers are clocked 5.9 ps before
 the core registers at FF and 3.1 ps at SS, by sign-off's mean arrivals. That is

@@ -252,3 +252,13 @@ reached.
      - --
      - --
      - Functional views against in-context timing
+   * - clean rebuild of release 1.1 (``make signoff`` from a clean clone, empty home, 8 threads)
+     - ``13f6d75``
+     - ``make signoff`` exit 0: SIGNOFF PASS, floorplan check, scan flush, reset simulation and view check passed; databases equal to the sixth run's
+     - +10.2
+     - 0
+     - 14.2 (14.2 in shift)
+     - 0
+     - 0
+     - 13,583 cells, 11,798 macros; 106,524 cells
+     - Release 1.1, clean rebuild
