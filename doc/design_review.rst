@@ -99,7 +99,7 @@ the top-level testbench.
    * - D1
      - Two updates of one branch arrive without a named way and each allocates a way, so the set holds the branch twice and a lookup answers it in both slots.
      - serious
-     - The way compare treats equal tag and offset as one branch and answers the lowest way. An invalidate of the other ways is held in a one-entry register and dropped if the set is written first.
+     - The way compare treats equal tag and offset as one branch and answers the lowest way. The other ways are held in a one-entry register, invalidated one way a write, and dropped if another write to the set comes first.
      - ``updates`` (duplicate entries), ``sets``
 
 All twelve runs of the testbench pass on the RTL of commit ``29325c0``

@@ -318,14 +318,18 @@ port 1 slot 0, port 1 slot 1. The queue holds four prefills.
    * - a prefill is performed
      - it takes the lowest invalid way of its set at that time, or the round-robin way
 
+Every performed write counts in the matches above, invalidates included, with
+the set, tag and offset of its update or duplicate.
+
 Duplicate ways
 ~~~~~~~~~~~~~~
 
 When a lookup finds two or more valid ways of one set with equal tag and
-offset, only the lowest is answered and an invalidate of the others is held in
-a one-entry register. It is performed when no update or prefill waits, and is
-discarded if any write is performed to that set first. A second duplicate
-found while the register is full is not recorded.
+offset at or after the start byte, only the lowest is answered and the others
+are held in a one-entry register. They are invalidated one way a write, while
+no update or prefill waits. What is left of the record is discarded if any
+other write is performed to that set first. A second duplicate found while the
+register is full, or while its last invalidate waits, is not recorded.
 
 Line bus and decoder
 --------------------

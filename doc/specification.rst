@@ -361,9 +361,12 @@ its branch is already held in another way of the set (for example, when the
 prediction came from the shadow buffer), so one branch can sit in two ways. The
 group's compare treats valid ways with equal tag and offset as one branch and
 answers the lowest of them. The other ways are reported to the write port,
-which holds an invalidate of them in a one-entry register. It is performed
-when no update or prefill waits, and is discarded if any write to that set is
-performed first, because the ways it names may have been reused.
+which holds them in a one-entry register and invalidates them one way a write
+while no update or prefill waits. What is left of the record is discarded if
+another write to that set is performed first, because the ways it names may
+have been reused. No report is taken while the record's last invalidate
+waits, since a lookup that read the set before that write reports the same
+ways again.
 
 **Clear after reset.** After a core reset the write port writes zeros into row
 i of all 16 BTB macros and, for i below 128, of both shadow macros, one row a

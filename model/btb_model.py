@@ -187,8 +187,8 @@ class BtbModel:
     def perform_duplicate(self):
         set_index, ways = self.duplicate
         old = self.ways[set_index][ways[0]]
-        self.duplicate = None
-        return self._write(set_index, ways, BtbEntry(), (set_index, old.tag, old.offset), "duplicate")
+        self.duplicate = (set_index, ways[1:]) if len(ways) > 1 else None
+        return self._write(set_index, ways[:1], BtbEntry(), (set_index, old.tag, old.offset), "duplicate")
 
     # DECODER
     def decode_line(self, address, entry, exit_offset, data):
@@ -250,7 +250,7 @@ class BtbModel:
             kept = [prefill for prefill in self.prefills if prefill.key != write.key]
             dropped += len(self.prefills) - len(kept)
             self.prefills = kept
-            if self.duplicate is not None and self.duplicate[0] == write.set:
+            if self.duplicate is not None and self.duplicate[0] == write.set and write.source != "duplicate":
                 self.duplicate = None
 
         # PREFILL OFFERS
@@ -275,7 +275,9 @@ class BtbModel:
                         self.prefills.append(prefill)
                         queued += 1
 
-        if duplicates and self.duplicate is None:
+        # A lookup that read the set before the last invalidate would report its way again.
+        last_invalidate = write is not None and write.source == "duplicate"
+        if duplicates and self.duplicate is None and not last_invalidate:
             self.duplicate = duplicates
         self.recent_writes.append(write)
         self.counters["prefill_queued"] += queued

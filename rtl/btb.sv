@@ -153,9 +153,8 @@ module btb #(
   logic [3:0][1:0][4:0]   group_offset;
   logic [3:0][1:0][2:0]   group_type;
   logic [3:0][1:0][34:0]  group_target;
-  logic [3:0]             group_duplicate_found;
-  logic [3:0][1:0]        group_duplicate_way;
-  logic [3:0][4:0]        group_duplicate_offset;
+  logic [3:0][3:1]        group_duplicate_ways;
+  logic [3:0][3:1][4:0]   group_duplicate_offsets;
   logic [1:0]             shadow_jump_hit;
   logic [1:0][4:0]        shadow_jump_offset;
   logic [1:0][2:0]        shadow_jump_type;
@@ -165,8 +164,8 @@ module btb #(
   logic                   duplicate_valid;
   logic [9:0]             duplicate_set;
   logic [19:0]            duplicate_tag;
-  logic [4:0]             duplicate_offset;
-  logic [1:0]             duplicate_way;
+  logic [3:1]             duplicate_ways;
+  logic [3:1][4:0]        duplicate_offsets;
   logic [3:0]             offer_valid;
   logic [1:0][9:0]        offer_set;
   logic [1:0][19:0]       offer_tag;
@@ -224,9 +223,8 @@ module btb #(
     .group_offset          (group_offset),
     .group_type            (group_type),
     .group_target          (group_target),
-    .group_duplicate_found (group_duplicate_found),
-    .group_duplicate_way   (group_duplicate_way),
-    .group_duplicate_offset(group_duplicate_offset),
+    .group_duplicate_ways  (group_duplicate_ways),
+    .group_duplicate_offsets(group_duplicate_offsets),
     .request_valid         (request_valid),
     .request_address       (request_address),
     .shadow_jump_hit       (shadow_jump_hit),
@@ -238,8 +236,8 @@ module btb #(
     .duplicate_valid       (duplicate_valid),
     .duplicate_set         (duplicate_set),
     .duplicate_tag         (duplicate_tag),
-    .duplicate_offset      (duplicate_offset),
-    .duplicate_way         (duplicate_way),
+    .duplicate_ways        (duplicate_ways),
+    .duplicate_offsets     (duplicate_offsets),
     .offer_valid           (offer_valid),
     .offer_set             (offer_set),
     .offer_tag             (offer_tag),
@@ -270,9 +268,8 @@ module btb #(
       .result_offset   (group_offset[index]),
       .result_type     (group_type[index]),
       .result_target   (group_target[index]),
-      .duplicate_found (group_duplicate_found[index]),
-      .duplicate_way   (group_duplicate_way[index]),
-      .duplicate_offset(group_duplicate_offset[index])
+      .duplicate_ways  (group_duplicate_ways[index]),
+      .duplicate_offsets(group_duplicate_offsets[index])
     );
   end
 
@@ -303,8 +300,8 @@ module btb #(
     .duplicate_valid      (duplicate_valid),
     .duplicate_set        (duplicate_set),
     .duplicate_tag        (duplicate_tag),
-    .duplicate_offset     (duplicate_offset),
-    .duplicate_way        (duplicate_way),
+    .duplicate_ways       (duplicate_ways),
+    .duplicate_offsets    (duplicate_offsets),
     .write_valid          (write_valid),
     .write_force          (write_force),
     .write_group          (write_group),

@@ -19,9 +19,8 @@ module btb_bank_group (
   output logic [1:0][4:0]  result_offset,
   output logic [1:0][2:0]  result_type,
   output logic [1:0][34:0] result_target,
-  output logic             duplicate_found,
-  output logic [1:0]       duplicate_way,
-  output logic [4:0]       duplicate_offset
+  output logic [3:1]       duplicate_ways,
+  output logic [3:1][4:0]  duplicate_offsets
 );
 
   // CLOCK GATE
@@ -126,19 +125,6 @@ module btb_bank_group (
     end
   end
 
-  // The lowest duplicate way is reported, and a later lookup finds any further copy.
-  logic [1:0] duplicate_lowest;
-
-  always_comb begin
-    if (duplicate[1]) begin
-      duplicate_lowest = 2'd1;
-    end else if (duplicate[2]) begin
-      duplicate_lowest = 2'd2;
-    end else begin
-      duplicate_lowest = 2'd3;
-    end
-  end
-
   // Loaded at every edge of the group clock. The crossbar reads it only in the cycle after a compare.
   always_ff @(posedge group_clk) begin
     result_hit <= {|second, |first};
@@ -150,9 +136,8 @@ module btb_bank_group (
     result_type[1] <= picked[1][37:35];
     result_target[0] <= picked[0][34:0];
     result_target[1] <= picked[1][34:0];
-    duplicate_found <= |duplicate;
-    duplicate_way <= duplicate_lowest;
-    duplicate_offset <= offset[duplicate_lowest];
+    duplicate_ways <= duplicate[3:1];
+    duplicate_offsets <= {offset[3], offset[2], offset[1]};
   end
 
 endmodule

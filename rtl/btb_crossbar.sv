@@ -53,9 +53,8 @@ module btb_crossbar (
   input  logic [3:0][1:0][4:0]  group_offset,
   input  logic [3:0][1:0][2:0]  group_type,
   input  logic [3:0][1:0][34:0] group_target,
-  input  logic [3:0]            group_duplicate_found,
-  input  logic [3:0][1:0]       group_duplicate_way,
-  input  logic [3:0][4:0]       group_duplicate_offset,
+  input  logic [3:0][3:1]       group_duplicate_ways,
+  input  logic [3:0][3:1][4:0]  group_duplicate_offsets,
 
   // SHADOW BUFFER
   output logic [1:0]            request_valid,
@@ -71,8 +70,8 @@ module btb_crossbar (
   output logic                  duplicate_valid,
   output logic [9:0]            duplicate_set,
   output logic [19:0]           duplicate_tag,
-  output logic [4:0]            duplicate_offset,
-  output logic [1:0]            duplicate_way,
+  output logic [3:1]            duplicate_ways,
+  output logic [3:1][4:0]       duplicate_offsets,
 
   // PREFILL OFFERS
   output logic [3:0]            offer_valid,
@@ -374,7 +373,7 @@ module btb_crossbar (
       stage5_target[port][113:57] <= {stage4_address[port][51:30] & {22{stage4_expand[port][1]}}, stage4_target[port][69:35]};
     end
 
-    assign found[port] = stage3_read[port] & group_duplicate_found[stage3_group[port]];
+    assign found[port] = stage3_read[port] & (group_duplicate_ways[stage3_group[port]] != 3'b000);
   end
 
   // DUPLICATE WAY REPORT, CYCLE 3
@@ -387,8 +386,8 @@ module btb_crossbar (
   assign duplicate_valid = |found;
   assign duplicate_set = reported_address[9:0];
   assign duplicate_tag = reported_address[29:10] ^ reported_address[49:30] ^ {18'b0, reported_address[51:50]};
-  assign duplicate_offset = group_duplicate_offset[reported_group];
-  assign duplicate_way = group_duplicate_way[reported_group];
+  assign duplicate_ways = group_duplicate_ways[reported_group];
+  assign duplicate_offsets = group_duplicate_offsets[reported_group];
 
   // PREDICTIONS
   // Valid and conflict are gated by the reset in its first cycle too, so that no answer leaves during a reset.

@@ -26,8 +26,8 @@ module btb_write_port (
   input  logic             duplicate_valid,
   input  logic [9:0]       duplicate_set,
   input  logic [19:0]      duplicate_tag,
-  input  logic [4:0]       duplicate_offset,
-  input  logic [1:0]       duplicate_way,
+  input  logic [3:1]       duplicate_ways,
+  input  logic [3:1][4:0]  duplicate_offsets,
 
   // WRITE TO THE CROSSBAR
   output logic             write_valid,
@@ -77,6 +77,7 @@ module btb_write_port (
   logic [63:0] staged_entry;
   logic        staged_invalidate;
   logic        staged_prefill;
+  logic        staged_duplicate;
   logic [3:0]  staged_wait;
   logic        staged_free;
   logic        performed;
@@ -191,12 +192,14 @@ module btb_write_port (
   // CHOICE OF THE NEXT WRITE
   // Updates go first, then prefills, then the removal of duplicate ways. The candidate is picked from
   // registered state alone, and the grant of the staged write only decides whether it is loaded.
-  logic        duplicate_held;
-  logic [9:0]  duplicate_held_set;
-  logic [19:0] duplicate_held_tag;
-  logic [4:0]  duplicate_held_offset;
-  logic [1:0]  duplicate_held_way;
-  logic        duplicate_overwritten;
+  logic            duplicate_held;
+  logic [9:0]      duplicate_held_set;
+  logic [19:0]     duplicate_held_tag;
+  logic [3:1]      duplicate_held_ways;
+  logic [3:1][4:0] duplicate_held_offsets;
+  logic [3:1]      duplicate_pick;
+  logic [4:0]      duplicate_pick_offset;
+  logic            duplicate_overwritten;
 
   logic from_update;
   logic from_queue;
@@ -205,7 +208,13 @@ module btb_write_port (
   logic take_duplicate;
   logic load;
 
-  assign duplicate_overwritten = performed & (performed_set == duplicate_held_set);
+  // The record's own invalidates leave the rest of it in place.
+  assign duplicate_held = duplicate_held_ways != 3'b000;
+  assign duplicate_overwritten = performed & ~staged_duplicate & (performed_set == duplicate_held_set);
+  assign duplicate_pick = duplicate_held_ways & ~(duplicate_held_ways - 3'd1);
+  assign duplicate_pick_offset = ({5{duplicate_pick[1]}} & duplicate_held_offsets[1])
+                               | ({5{duplicate_pick[2]}} & duplicate_held_offsets[2])
+                               | ({5{duplicate_pick[3]}} & duplicate_held_offsets[3]);
 
   assign from_update = skid_count != 2'd0;
   assign from_queue = ~from_update & (queue_valid != 4'b0000);
@@ -244,10 +253,10 @@ module btb_write_port (
     end else begin
       next_set = duplicate_held_set;
       next_tag = duplicate_held_tag;
-      next_offset = duplicate_held_offset;
+      next_offset = duplicate_pick_offset;
       next_type = 3'd0;
       next_target = 35'd0;
-      next_named = 4'b0001 << duplicate_held_way;
+      next_named = {duplicate_pick, 1'b0};
       next_invalidate = 1'b1;
     end
   end
@@ -347,6 +356,7 @@ module btb_write_port (
       staged_entry <= {1'b1, next_tag, next_offset, next_type, next_target};
       staged_invalidate <= next_invalidate;
       staged_prefill <= from_queue;
+      staged_duplicate <= ~from_update & ~from_queue;
     end
   end
 
@@ -474,27 +484,36 @@ module btb_write_port (
   end
 
   // DUPLICATE-WAY REGISTER
-  // A duplicate reported in cycle 3 of a lookup is stale if its set was written in cycle 2 or 3.
-  logic duplicate_stale;
-  logic duplicate_keep;
+  // A duplicate reported in cycle 3 of a lookup is stale if its set was written in cycle 2 or 3. No
+  // report is taken until the record's last invalidate is performed, since a lookup that read the set
+  // before then would report the same ways again.
+  logic [3:1] duplicate_remaining;
+  logic       duplicate_stale;
+  logic       duplicate_keep;
+  logic       duplicate_busy;
 
+  assign duplicate_remaining = duplicate_held_ways & ~({3{take_duplicate}} & duplicate_pick);
   assign duplicate_stale = (performed & (performed_set == duplicate_set)) | (history_valid[0] & (history_key[0][34:25] == duplicate_set));
-  assign duplicate_keep = duplicate_held & ~duplicate_overwritten & ~take_duplicate;
+  assign duplicate_keep = ~duplicate_overwritten & (duplicate_remaining != 3'b000);
+  assign duplicate_busy = duplicate_keep | take_duplicate | (staged_valid & staged_duplicate & ~write_grant);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      duplicate_held <= 1'b0;
+      duplicate_held_ways <= 3'b000;
+    end else if (duplicate_keep) begin
+      duplicate_held_ways <= duplicate_remaining;
+    end else if (duplicate_busy || duplicate_stale || !duplicate_valid) begin
+      duplicate_held_ways <= 3'b000;
     end else begin
-      duplicate_held <= duplicate_keep | (duplicate_valid & ~duplicate_stale);
+      duplicate_held_ways <= duplicate_ways;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!duplicate_keep) begin
+    if (!duplicate_busy) begin
       duplicate_held_set <= duplicate_set;
       duplicate_held_tag <= duplicate_tag;
-      duplicate_held_offset <= duplicate_offset;
-      duplicate_held_way <= duplicate_way;
+      duplicate_held_offsets <= duplicate_offsets;
     end
   end
 

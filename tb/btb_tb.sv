@@ -977,20 +977,26 @@ module btb_tb;
       end
     endfunction
 
-    // A lookup may leave a duplicate invalidate behind when its set is not known or not settled, or holds a
-    // branch twice.
-    static function bit duplicate_possible(input logic [56:0] address);
+    // A lookup may leave an invalidate behind for each way that holds a copy of a lower way, and for up to
+    // three ways when its set is not known or not settled.
+    static function int duplicates_possible(input logic [56:0] address);
       int set;
+      int count;
       logic [19:0] tag;
       set = int'(address[14:5]);
       tag = btb_tag(address);
-      if (!known_set(set) || set_settle[set] > cycle) return 1'b1;
-      for (int way = 1; way < 4; way++)
+      if (!known_set(set) || set_settle[set] > cycle) return 3;
+      count = 0;
+      for (int way = 1; way < 4; way++) begin
+        bit copy;
+        copy = 1'b0;
         for (int lower = 0; lower < way; lower++)
           if (btb_valid[set][way] && btb_valid[set][lower] && btb_tag_of[set][way] == tag
               && btb_tag_of[set][lower] == tag && btb_offset[set][way] == btb_offset[set][lower])
-            return 1'b1;
-      return 1'b0;
+            copy = 1'b1;
+        if (copy) count++;
+      end
+      return count;
     endfunction
 
     static function void note_macro_lookups(input bit taken0, input bit taken1);
@@ -1002,8 +1008,8 @@ module btb_tb;
       item.btb_on = enable_model[0] || enable_settle > cycle;
       item.shadow_on = enable_model[1] || enable_settle > cycle;
       macro_lookups[cycle % 4] = item;
-      if (taken0 && duplicate_possible(fetch0_addr)) owed_sets[fetch0_addr[14:5]]++;
-      if (taken1 && duplicate_possible(fetch1_addr)) owed_sets[fetch1_addr[14:5]]++;
+      if (taken0) owed_sets[fetch0_addr[14:5]] += duplicates_possible(fetch0_addr);
+      if (taken1) owed_sets[fetch1_addr[14:5]] += duplicates_possible(fetch1_addr);
     endfunction
 
     // MACRO ENABLES AND CLOCK GATES
@@ -2900,6 +2906,23 @@ module btb_tb;
     look_now(0, block, EXACT, when);
     tb::expect_slot(0, when, 0, 1'b0, 0, 9, 4);
     tb::expect_slot(0, when, 1, 1'b0, 2, 20, 1);
+
+    // one branch written three times without a way: one lookup removes both copies
+    block = tb::block_address(3, 30, 9);
+    look_now(0, block, EXACT, when);
+    tb::expect_hits(0, when, 2'b00);
+    for (int copy = 0; copy < 3; copy++) tb::send_update(tb::branch_write(block, 5, 0, tb::target_in(block), 1'b0, 0));
+    drain_updates();
+    look_now(0, block, EXACT, when);
+    tb::expect_hits(0, when, 2'b01);
+    tb::expect_slot(0, when, 0, 1'b0, 0, 5, 0);
+    step(32);
+    tb::send_update(tb::branch_write(block, 12, 1, tb::target_in(block), 1'b0, 0));
+    tb::send_update(tb::branch_write(block, 18, 2, tb::target_in(block), 1'b0, 0));
+    drain_updates();
+    look_now(0, tb::at_byte(block, 6), EXACT, when);
+    tb::expect_slot(0, when, 0, 1'b0, 1, 12, 1);
+    tb::expect_slot(0, when, 1, 1'b0, 2, 18, 2);
 
     // the first two branches at or after the start byte
     block = 57'h4000;

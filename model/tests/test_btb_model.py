@@ -200,7 +200,7 @@ def test_duplicate_ways_are_answered_once_and_removed():
     assert [entry.valid for entry in model.ways[set_index]] == [False, True, False, False]
 
 
-def test_every_duplicate_way_is_removed_by_one_write():
+def test_every_duplicate_way_is_removed_one_way_a_write():
     model = BtbModel()
     set_index = btb_set(BLOCK)
     for way in (0, 2, 3):
@@ -208,7 +208,11 @@ def test_every_duplicate_way_is_removed_by_one_write():
     answer = model.cycle(fetch0=BLOCK).answers[0]
     assert [(slot.way, slot.target) for slot in answer.slots] == [(0, BLOCK)]
     assert model.duplicate == (set_index, (2, 3))
-    assert model.cycle().write.ways == (2, 3)
+    assert model.cycle().write.ways == (2,)
+    assert model.duplicate == (set_index, (3,))
+    assert model.cycle(fetch0=BLOCK).write.ways == (3,)
+    assert model.duplicate is None
+    assert model.cycle().write is None
     assert [entry.valid for entry in model.ways[set_index]] == [True, False, False, False]
 
 
