@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import os
 import re
 
@@ -10,6 +11,16 @@ EDGES = [
     ("south", r"line_out_"),
     ("east", r"upd_|axi_|rst_n$|scan_"),
 ]
+
+# Port groups of each edge in order, west and east from the top, north and
+# south from the west. A port named exactly belongs to that group and not to
+# a wildcard group.
+PIN_GROUPS = {
+    "west": ["fetch0_*", "fetch1_*", "fetch_ready", "clk", "pred0_*", "pred1_*"],
+    "north": ["line_in_valid", "line_in_addr", "line_in_entry", "line_in_exit", "line_in_data"],
+    "south": ["line_out_valid", "line_out_addr", "line_out_entry", "line_out_exit", "line_out_data"],
+    "east": ["upd_*", "axi_*", "axi_clk_phase", "rst_n", "axi_rst_n", "scan_en", "scan_in", "scan_out"],
+}
 
 
 def read_settings(path, overrides):
@@ -195,6 +206,87 @@ def check_line_bus(report, block, stage):
                  if not faults else f"{len(faults)} faults: " + "; ".join(faults[:6]))
 
 
+def edge_pins(block):
+    # Signal pins of each edge in reading order, y falling on the west and east
+    die = block.getDieArea()
+    edges = {edge: [] for edge in PIN_GROUPS}
+    for term in block.getBTerms():
+        boxes = pin_boxes(term)
+        if term.getSigType() in ("POWER", "GROUND") or len(boxes) != 1:
+            continue
+        box = boxes[0]
+        touches = {"west": box.xMin() == die.xMin(), "east": box.xMax() == die.xMax(),
+                   "south": box.yMin() == die.yMin(), "north": box.yMax() == die.yMax()}
+        edge = next((edge for edge, touched in touches.items() if touched), None)
+        if edge is None:
+            continue
+        if edge in ("west", "east"):
+            position = microns(block, (box.yMin() + box.yMax()) / 2)
+            key = -position
+        else:
+            position = key = microns(block, (box.xMin() + box.xMax()) / 2)
+        match = re.fullmatch(r"(.+?)(?:\[(\d+)\])?", term.getName())
+        bit = int(match.group(2)) if match.group(2) else None
+        edges[edge].append((key, position, term.getName(), match.group(1), bit))
+    return {edge: sorted(pins) for edge, pins in edges.items()}
+
+
+def pin_group(bus, groups):
+    if bus in groups:
+        return bus
+    return next((group for group in groups if fnmatch.fnmatchcase(bus, group)), None)
+
+
+def span(axis, positions):
+    if len(positions) == 1:
+        return f"{axis} {positions[0]:.3f} um"
+    return f"{axis} {positions[0]:.3f} to {positions[-1]:.3f} um"
+
+
+def check_pin_order(report, block, stage):
+    group_faults, bit_faults, buses = [], [], 0
+    for edge, pins in edge_pins(block).items():
+        groups = PIN_GROUPS[edge]
+        axis, before, sign = ("y", "above", -1) if edge in ("west", "east") else ("x", "west of", 1)
+        spans, bits = {}, {}
+        for index, (_, position, name, bus, bit) in enumerate(pins):
+            group = pin_group(bus, groups)
+            if group is None:
+                group_faults.append(f"{name} is in no group of the {edge} edge")
+                continue
+            spans.setdefault(group, []).append(position)
+            if bit is not None:
+                bits.setdefault(bus, []).append((bit, index))
+
+        # Groups
+        group_faults += [f"no {group} pins on the {edge} edge" for group in groups if group not in spans]
+        present = [group for group in groups if group in spans]
+        for first, second in zip(present, present[1:]):
+            if sign * spans[second][0] <= sign * spans[first][-1]:
+                group_faults.append(f"{edge} {first} ({span(axis, spans[first])}) is not {before} "
+                                    f"{second} ({span(axis, spans[second])})")
+
+        # Bits, each right after the one before in reading order
+        for bus, indices in bits.items():
+            buses += 1
+            indices.sort()
+            for (bit, index), (next_bit, next_index) in zip(indices, indices[1:]):
+                if next_index < index:
+                    bit_faults.append(f"{bus}[{next_bit}] at {axis} {pins[next_index][1]:.3f} um is {before} "
+                                      f"{bus}[{bit}] at {pins[index][1]:.3f} um")
+                    break
+                if next_index > index + 1:
+                    bit_faults.append(f"{pins[index + 1][2]} lies between {bus}[{bit}] and {bus}[{next_bit}]")
+                    break
+
+    report.check(f"pin_groups_{stage}", not group_faults,
+                 "port groups of every edge in the agreed order, west and east from the top, north and south from the west"
+                 if not group_faults else f"{len(group_faults)} faults: " + "; ".join(group_faults[:8]))
+    report.check(f"pin_bits_{stage}", not bit_faults,
+                 f"{buses} buses, each with bit 0 first from the top or the west and its bits next to each other"
+                 if not bit_faults else f"{len(bit_faults)} of {buses} buses out of bit order: " + "; ".join(bit_faults[:8]))
+
+
 def wire_layers(wire):
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
@@ -325,12 +417,14 @@ def main():
     floorplan = load(arguments.floorplan or f"{results}/2_pins.odb")
     check_outline(report, floorplan, settings)
     check_line_bus(report, floorplan, "floorplan")
+    check_pin_order(report, floorplan, "floorplan")
 
     placed = load(arguments.placed or f"{results}/5_scan.odb")
     check_macros(report, placed, settings)
     check_keepouts(report, placed, settings)
     check_pins(report, placed, settings)
     check_line_bus(report, placed, "placed")
+    check_pin_order(report, placed, "placed")
     check_layers(report, placed, settings)
     check_chains(report, placed, settings)
     check_flavours(report, placed, settings)

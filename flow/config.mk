@@ -21,6 +21,12 @@ export TIE_CELLS = TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L
 export BUFFER_CELL = BUFx2_ASAP7_75t_L A Y
 
 # FLOORPLAN
+# The outline is frozen, since the neighbours place their pins against it.
+# Its core is the one that the netlist of the RTL freeze gave at 52%
+# starting utilization and an aspect ratio of 1.2. The floorplan check
+# holds a later netlist within a point of that utilization.
+export CORE_WIDTH = 228.42
+export CORE_HEIGHT = 190.35
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.2
 export CORE_MARGIN = 2.16

@@ -27,16 +27,13 @@ proc snap {value origin grid} {
 }
 
 # CORE AND DIE
-# The core holds the synthesized cells and the macros at the starting
-# utilization, 1.2 times as wide as it is tall.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
-set core_height [expr {round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $::env(CORE_ASPECT_RATIO) / $site_width) * $site_width}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -44,8 +41,8 @@ initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts [format "FLOORPLAN cells %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "FLOORPLAN cells %.1f um2, core %.2f x %.2f um (%.1f%%), die %.2f x %.2f um" \
+  $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}] $die_width $die_height]
 
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]

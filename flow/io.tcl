@@ -53,7 +53,7 @@ proc place_edge_pins {names edge start direction pitch} {
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % 2}]]
-    set offset [expr {($index / 2) * $slot * $direction + ($index % 2) * $slot / 2}]
+    set offset [expr {(($index / 2) * $slot + ($index % 2) * $slot / 2) * $direction}]
     set track [next_track $layer [expr {$start + $offset}]]
     set width [expr {double([[$::tech findLayer $layer] getWidth]) / $::dbu}]
     set along [expr {double($track) / $::dbu}]
@@ -69,14 +69,15 @@ proc place_edge_pins {names edge start direction pitch} {
   }
 }
 
-# WEST: CLOCK, LOOKUPS AND PREDICTIONS
-# clk is at mid-height. Port 0 lies above it and port 1 below, each with
-# its lookup next to the clock and its prediction beyond.
+# WEST: LOOKUPS, CLOCK AND PREDICTIONS
+# clk is at mid-height with both lookups above it and both predictions
+# below. The lookups are listed from the top but placed upwards from the
+# clock, so their list is reversed.
 place_pin -pin_name clk -layer M4 -location [list [expr {double([$die xMin]) / $dbu + 0.2}] [expr {[next_track M4 $middle] / double($dbu)}]] \
   -pin_size {0.4 0.024} -force_to_die_boundary
 set gap [expr {round(1.0 * $dbu)}]
-place_edge_pins [bus_bits fetch_ready fetch0_valid fetch0_addr pred0_*] left [expr {$middle + $gap}] 1 0.192
-place_edge_pins [bus_bits fetch1_valid fetch1_addr pred1_*] left [expr {$middle - $gap}] -1 0.192
+place_edge_pins [lreverse [bus_bits fetch0_valid fetch0_addr fetch1_valid fetch1_addr fetch_ready]] left [expr {$middle + $gap}] 1 0.192
+place_edge_pins [bus_bits pred0_* pred1_*] left [expr {$middle - $gap}] -1 0.192
 
 # NORTH AND SOUTH: LINE BUS
 # Both buses take the same x positions in the same bit order, centered
@@ -94,20 +95,13 @@ set line_start [expr {([[$block getCoreArea] xMax] + $shadow_east - $line_width)
 place_edge_pins $line_in top $line_start 1 0.192
 place_edge_pins $line_out bottom $line_start 1 0.192
 
-# EAST: UPDATES, CONTROL, SCAN AND AXI4-LITE
-# Updates lie above mid-height and AXI below, with the clock phase, the
-# resets and the scan ports between them.
-set control [bus_bits axi_clk_phase rst_n axi_rst_n scan_en]
-foreach chain [lsort -integer [lmap name [bus_bits scan_in] {regsub {.*\[(\d+)\]} $name {\1}}]] {
-  lappend control "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set updates [bus_bits upd_*]
+# EAST: UPDATES, AXI4-LITE, CONTROL AND SCAN
+# One list from the top, centered on mid-height.
 set axi [bus_bits axi_aw* axi_w* axi_b* axi_ar* axi_r*]
 set axi [lsearch -all -inline -not -exact $axi axi_rst_n]
+set east [concat [bus_bits upd_*] $axi [bus_bits axi_clk_phase rst_n axi_rst_n scan_en scan_in scan_out]]
 set slot [expr {round(0.384 * $dbu)}]
-place_edge_pins $control right [expr {$middle - [llength $control] / 4 * $slot}] 1 0.384
-place_edge_pins $updates right [expr {$middle + ([llength $control] / 4 + 1) * $slot}] 1 0.384
-place_edge_pins $axi right [expr {$middle - ([llength $control] / 4 + 1) * $slot}] -1 0.384
+place_edge_pins $east right [expr {$middle + [llength $east] / 4 * $slot}] -1 0.384
 
 # PIN CHECKS
 foreach term [$block getBTerms] {
