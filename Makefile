@@ -99,6 +99,18 @@ signoff-early: $(R)/5_scan.odb
 check-floorplan: $(R)/5_scan.odb
 	openroad -python -no_splash flow/check_floorplan.py
 
+# scan_en to every scan and test enable in the shift mode, on placement
+# wires in CI and on the extraction after routing.
+check-scan-enable: $(R)/5_scan.odb
+	SCAN_ENABLE_DB=$< SCAN_ENABLE_WIRES=placement SCAN_ENABLE_CORNER=SS SCAN_ENABLE_SLACK=0 \
+	  $(OPENROAD) flow/check_scan_enable.tcl
+
+check-scan-enable-final: $(R)/10_final.odb
+	for corner in SS FF; do \
+	  SCAN_ENABLE_DB=$< SCAN_ENABLE_WIRES=$(R)/final.spef SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_SLACK=1 \
+	    $(OPENROAD) flow/check_scan_enable.tcl || exit 1; \
+	done
+
 # The bench, the model tests and the flow run side by side, then the checks
 # of the placed database. CI places without timing weights, which take
 # about 20 minutes at 110,000 cells; every check of the flow still runs.
@@ -106,7 +118,7 @@ CI_SETTINGS := GPL_TIMING_DRIVEN=0
 
 ci:
 	$(MAKE) --no-print-directory --output-sync=target -j3 $(CI_SETTINGS) signoff-ci model-tests $(R)/5_scan.odb
-	$(MAKE) --no-print-directory --output-sync=target -j2 $(CI_SETTINGS) signoff-early check-floorplan
+	$(MAKE) --no-print-directory --output-sync=target -j3 $(CI_SETTINGS) signoff-early check-floorplan check-scan-enable
 
 # BACK END
 # Clock tree, routing, GDS and hand-off views, one stage each.

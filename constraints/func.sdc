@@ -31,7 +31,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # The flow leaves scan_en free so that shift paths get hold repair too.
-  # Its setup to the scan enables belongs to the shift mode, at 10 ns.
+  # Its setup to the scan and test enables is timed in the shift mode.
   set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -6,8 +6,9 @@ set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # SCAN ENABLE
-# Shift holds scan_en high, so every register loads its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the scan enables of the flops
+# and the test enables of the clock gates are timed to the port budget.
+# The functional paths are timed at the shift period as well.
 
 source constraints/environment.tcl
 source /opt/signoff/sdc.tcl

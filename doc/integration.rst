@@ -195,7 +195,9 @@ so the AXI clock runs through either reset as long as ``clk`` and
 ``axi_clk_phase`` run.
 
 In scan shift, ``scan_en`` holds every clock gate in the block open, and both
-domains shift on ``clk`` at 10 ns.
+domains shift on ``clk`` at 10 ns. The ``func`` mode holds ``scan_en`` low, so
+its paths to the scan enables of the flops and the test enables of the clock
+gates are timed in the ``shift`` mode alone, against the 3.0 ns budget.
 
 In release 1.1 (commit ``13f6d75``: the sixth full sign-off run on the
 routed database of commit ``a33b80c``, run record "Release 1.1 flow,

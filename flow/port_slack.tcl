@@ -41,7 +41,8 @@ set groups {
   upd_outputs     {output {upd_ready}}
   axi_inputs      {input  {axi_aw* axi_w* axi_b* axi_ar* axi_rready}}
   axi_outputs     {output {axi_*}}
-  control_inputs  {input  {rst_n axi_rst_n axi_clk_phase scan_en scan_in*}}
+  control_inputs  {input  {rst_n axi_rst_n axi_clk_phase scan_in*}}
+  scan_enable     {input  {scan_en}}
   scan_outputs    {output {scan_out*}}
 }
 

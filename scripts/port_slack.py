@@ -15,7 +15,8 @@ GROUPS = [
     ("upd_outputs", "``upd_ready``"),
     ("axi_inputs", "AXI4-Lite inputs"),
     ("axi_outputs", "AXI4-Lite outputs"),
-    ("control_inputs", "``rst_n``, ``axi_rst_n``, ``axi_clk_phase``, ``scan_en``, ``scan_in*``"),
+    ("control_inputs", "``rst_n``, ``axi_rst_n``, ``axi_clk_phase``, ``scan_in*``"),
+    ("scan_enable", "``scan_en``"),
     ("scan_outputs", "``scan_out*``"),
 ]
 START = ".. port slack table: written by scripts/port_slack.py, do not edit by hand"
