@@ -222,12 +222,14 @@ Resets
 ``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins, and
 may be asserted together or alone. Each is synchronized inside by two flops of
 its own domain, so assertion and release take effect two edges of that domain
-later. No port accepts a transfer while the logic behind it is in reset. After
-a core reset, the block clears its memories for 256 cycles, and
-``fetch_ready`` and ``upd_ready`` stay low until that ends. The neighbours
-must wait for the ready outputs, not count cycles from the release. What a
-reset of each domain alone does is given in *NANTONG-BTB interface*, section
-Clocks and resets.
+later. Each reset pin must stay low across at least one rising edge of its own
+domain's clock (an AXI edge for ``axi_rst_n``, every second core edge), with
+``clk`` and ``axi_clk_phase`` running. A shorter pulse may be missed. No port
+accepts a transfer while the logic behind it is in reset. After a core reset,
+the block clears its memories for 256 cycles, and ``fetch_ready`` and
+``upd_ready`` stay low until that ends. The neighbours must wait for the ready
+outputs, not count cycles from the release. What a reset of each domain alone
+does is given in *NANTONG-BTB interface*, section Clocks and resets.
 
 
 Pin orders

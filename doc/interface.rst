@@ -90,7 +90,7 @@ North and south edges
    * - ``line_in_entry``
      - in
      - 6
-     - offset of the first byte that the fetch unit used
+     - offset of the first byte that the fetch unit used, at most ``line_in_exit`` on a valid line
    * - ``line_in_exit``
      - in
      - 6
@@ -183,15 +183,18 @@ edge.
 
 Each reset pin passes through a two-flop synchronizer clocked by its own
 domain, so assertion and release both take effect two edges of that domain
-later. While a domain is in reset its ready outputs are low in the same cycle.
+later. Each reset pin must stay low across at least one rising edge of its own
+domain's clock (an AXI edge for ``axi_rst_n``, every second core edge), with
+``clk`` and ``axi_clk_phase`` running. A shorter pulse may be missed. While a
+domain is in reset its ready outputs are low in the same cycle.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
 - ``fetch_ready`` and ``upd_ready`` are low from the cycle in which the
   synchronized reset is active, through the clear that follows it.
-- Lookups in flight are dropped. No ``predN_valid`` is raised for a lookup that
-  entered the pipeline before or during the reset.
+- Lookups in flight are dropped. ``predN_valid`` is low in every cycle of the
+  synchronized core reset, and no lookup taken before it is answered after it.
 - The line register keeps reloading from ``line_in_*`` every cycle, so
   ``line_out_*`` is ``line_in_*`` of the cycle before throughout the reset.
   The two-line buffer and the decoder are emptied.
@@ -199,9 +202,10 @@ Core reset alone
 - After the synchronized reset releases, the clear writes zeros into every row
   of all 18 macros, one row a cycle for 256 cycles. While it runs,
   ``fetch_ready`` and ``upd_ready`` stay low, lines are not buffered or
-  decoded, and neither prefills nor shadow answers are made. ``STATUS.clear``
-  reads 1. The first lookup and the first update are taken in the cycle after
-  the clear ends.
+  decoded, and neither prefills nor shadow answers are made. The first lookup
+  and the first update are taken in the cycle after the clear ends.
+  ``STATUS.clear`` reads 1 from the cycle after the synchronized core reset
+  takes effect until the clear ends.
 - An AXI access to a core-domain register (the counters) while the core domain
   is in reset ends with SLVERR and has no effect. An access during the clear is
   served normally.
@@ -214,8 +218,8 @@ AXI reset alone
   ``axi_rvalid`` fall).
 - ``ENABLE`` returns to 0xF. Nothing in the core domain is reset, and lookups,
   updates and decoding go on with the default enables.
-- The first access after the reset is taken in the first AXI cycle in which the
-  synchronized reset has released.
+- The first read after the reset is taken in the first AXI cycle in which the
+  synchronized reset has released, and the first write in the second.
 
 Lookup
 ------
@@ -236,10 +240,13 @@ after the start byte, ordered by offset. Candidates are:
 - The shadow return position of the block, when shadow answers are enabled.
 
 Where a shadow branch and a BTB branch have the same offset, the BTB branch is
-answered. A BTB branch's target is VA[56:35] of the fetch address joined with
-the 35 stored target bits. A shadow return's target is zero.
+answered. Where the shadow jump or call and the shadow return have the same
+offset, only the jump or call is answered. A BTB branch's target is VA[56:35]
+of the fetch address joined with the 35 stored target bits. A shadow return's
+target is zero.
 
-With ``ENABLE.lookup`` low the BTB is not read and no BTB branch is answered.
+With ``ENABLE.lookup`` low the BTB is not read and no BTB branch is answered,
+so no lookup is a conflict or holds a write off.
 
 Collisions at the bank groups
 -----------------------------
@@ -275,7 +282,9 @@ Writes
 ------
 
 One write is performed a cycle. Updates come first, then prefills, then the
-removal of duplicate ways. While the clear runs no write is performed.
+removal of duplicate ways. An update taken at the edge that ends cycle c, or a
+prefill offered in cycle c, is offered to its group from cycle c+2, after any
+write ahead of it. While the clear runs no write is performed.
 
 Updates
 ~~~~~~~
@@ -287,8 +296,8 @@ the buffer has room and the core domain is out of reset and clear.
   new entry (or invalidated when ``upd_invalidate`` is high).
 - With ``upd_way_valid`` low, a write goes to the lowest invalid way of the
   set, or, when all four are valid, to the way that the group's round-robin
-  pointer names, which then advances. An invalidate with no way named has no
-  effect.
+  pointer names (way 0 after a core reset), which then advances. An
+  invalidate with no way named has no effect.
 - A write whose target lies outside the 2^35-byte region of ``upd_pc``
   (``upd_target[56:35]`` differs from ``upd_pc[56:35]``) invalidates the named
   way instead; with no way named it has no effect.
@@ -339,9 +348,13 @@ Line bus and decoder
 A valid line with ``line_in_entry`` above 0 or ``line_in_exit`` below 63 has
 unused bytes. When ``ENABLE.decode`` is high and the core domain is out of
 reset and clear, such a line is copied into the two-line buffer if a slot is
-free (``LINES_BUFFERED``), and skipped otherwise (``LINES_SKIPPED``). The
-decoder takes one line from the buffer every 64/``DECODE_POSITIONS`` cycles
-(``LINES_DECODED``), oldest first.
+free (``LINES_BUFFERED``), and skipped otherwise (``LINES_SKIPPED``). A line
+presented in cycle c is buffered or skipped in cycle c+1, by ``ENABLE.decode``,
+the reset and the clear as they stand then. The decoder takes one line from the
+buffer every 64/``DECODE_POSITIONS`` cycles (``LINES_DECODED``), oldest first.
+The line being decoded keeps its slot until its last decode cycle, so while the
+decoder is busy one more line can wait. Lines already buffered when
+``ENABLE.decode`` falls are still decoded.
 
 For each 32-byte block of a line the decoder writes the first direct jump or
 call that it finds (opcodes E8, E9, EB) into the block's shadow entry, with its
@@ -372,7 +385,7 @@ DECERR and have no effect.
      - ``STATUS``
      - AXI
      - RO
-     - bit 0 clear in progress, bit 1 core domain in reset, bits 15:8 ``DECODE_POSITIONS``
+     - bit 0 clear in progress, bit 1 core domain in reset, bits 15:8 ``DECODE_POSITIONS``. A write is answered OKAY and ignored
    * - 0x100
      - ``LOOKUPS``
      - core
@@ -422,26 +435,36 @@ DECERR and have no effect.
      - ``LINES_SKIPPED``
      - core
      - RW
-     - lines with unused bytes not buffered
+     - lines with unused bytes skipped because both slots were full
    * - 0x128
      - ``LINES_DECODED``
      - core
      - RW
      - lines taken by the decoder
 
-Counters are 32 bits and wrap. A write of any data to a counter clears it.
-A counter counts the events of the core cycle in which they happen, and is
-read as it stood at the AXI edge that takes the read.
+Bits not listed read as zero and ignore writes. A write to ``ENABLE`` takes
+effect from the core cycle after the AXI edge that takes it, and a lookup in
+flight may see the old or the new bits.
+
+Counters are 32 bits and wrap. A lookup, an update or a line taken at the edge
+that ends cycle c counts in cycle c+1. Hits, shadow hits, conflicts and a
+lookup's prefills queued or dropped count in the cycle of its answer. A
+prefill written or removed counts in the cycle after its write, and a decoded
+line counts in its last decode cycle. A read taken at the AXI edge that ends
+cycle x returns the events of the cycles before x. A write to a counter clears
+it, whatever its data and strobes. A write taken at the AXI edge that ends
+cycle x clears the counter in cycle x+1, keeping the events of that cycle.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-- A write is taken when ``axi_awvalid`` and ``axi_wvalid`` are both high; the
-  slave raises ``axi_awready`` and ``axi_wready`` together for one AXI cycle
-  and answers with ``axi_bvalid`` in the next. One write and one read are
+- The slave raises ``axi_awready`` and ``axi_wready`` together for one AXI
+  cycle, the one after the first AXI cycle in which it sees both valids high
+  with no write response pending. The write is taken in that cycle and
+  answered with ``axi_bvalid`` in the next. One write and one read are
   outstanding at most.
-- A read is taken with ``axi_arready`` and answered with ``axi_rvalid`` in the
-  next AXI cycle.
+- ``axi_arready`` is high while no read response is pending. A read is taken
+  with it and answered with ``axi_rvalid`` in the next AXI cycle.
 - ``axi_bresp`` and ``axi_rresp`` are OKAY (0), SLVERR (2) for a counter while
   the core domain is in reset, or DECERR (3) for an unlisted address.
 
@@ -457,4 +480,4 @@ AXI4-Lite behaviour
    * - a counter access while the core domain is in reset
      - SLVERR, no effect
    * - an access in the first AXI cycle after the AXI reset releases
-     - taken and served normally
+     - served normally

@@ -318,9 +318,9 @@ common. With the bytes ``48 89 C3 BF 01 00 00 00`` and E = 8, start 0 chains
 byte C3 as a return whose chain 2, 3, 8 also lands on 8. Start 0 covers
 position 2, so no return is recorded.
 
-The shadow writes of a line are performed within 32 cycles of the decoder
-taking it from the buffer. A testbench that looks for a line's entries must
-wait that long, and must not rely on a shorter latency.
+The shadow writes of a line are performed within 32 cycles of its last decode
+cycle. A testbench that looks for a line's entries must wait that long, and
+must not rely on a shorter latency.
 
 
 Writes
@@ -395,8 +395,8 @@ Throughput
      - one line a cycle, exactly one cycle through the block
 
 Lines with unused bytes that arrive while the decoder is busy are held in the
-two-line buffer, and skipped when both slots are full. A skipped line is
-counted in ``LINES_SKIPPED`` and costs only prefill coverage.
+other slot of the two-line buffer, and skipped when both slots are full. A
+skipped line is counted in ``LINES_SKIPPED`` and costs only prefill coverage.
 
 The workload run of the testbench measures these rates in a window in which
 both ports look up every cycle, a write is offered every cycle, all to three
@@ -506,7 +506,7 @@ interface*, section Clocks and resets):
    * - core alone
      - Lookups in flight are dropped without an answer. The line bus keeps passing lines, and the two-line buffer and the decoder are emptied. Counters are cleared and enables keep their values. The clear then runs for 256 cycles with ``fetch_ready`` and ``upd_ready`` low. AXI accesses to counters end with SLVERR while the core domain is in reset, and are served during the clear.
    * - AXI alone
-     - The AXI READY outputs are low and pending responses are dropped. ``ENABLE`` returns to 0xF. Lookups, updates and decoding go on with the default enables, and the first access is taken in the first AXI cycle after release.
+     - The AXI READY outputs are low and pending responses are dropped. ``ENABLE`` returns to 0xF. Lookups, updates and decoding go on with the default enables. The first read is taken in the first AXI cycle after release, and the first write in the second.
 
 
 Memories
