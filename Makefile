@@ -15,7 +15,7 @@ YOSYS := yosys -q -c
 R := $(RESULTS_DIR)
 LOG := $(R)/logs
 
-.PHONY: all synth floorplan place ci check-floorplan check-views signoff-ci signoff-early model-tests signoff clean FORCE
+.PHONY: all synth floorplan place ci check-floorplan check-scan-enable check-scan-enable-final check-floorplan-final check-views signoff-ci signoff-early model-tests signoff clean FORCE
 all: place
 
 # STAGE KEYS
@@ -130,15 +130,20 @@ include tb/netlist.mk
 # From the checkout to the GDS and the hand-off views, then the sign-off
 # run and the project's own checks of the routed design. Every check runs,
 # whatever the one before it gave, and only SIGNOFF PASS passes.
-signoff: gds handoff picture branches
+# The routed block's outputs are independent of one another, and the run
+# has the machine to itself from the final stage on.
+SIGNOFF_JOBS := 12
+
+signoff: $(R)/10_final.odb
+	$(MAKE) --no-print-directory --output-sync=target -j4 gds handoff picture branches
 	mkdir -p build/signoff; status=0; \
-	signoff run signoff/btb.toml -j $(THREADS) --out build/signoff/btb | tee build/signoff/btb.log || status=1; \
+	signoff run signoff/btb.toml -j $(SIGNOFF_JOBS) --out build/signoff/btb | tee build/signoff/btb.log || status=1; \
 	tail -1 build/signoff/btb.log | grep -q '^SIGNOFF PASS' || status=1; \
-	openroad -python -no_splash flow/check_floorplan.py --placed $(R)/final.odb || status=1; \
-	$(MAKE) --no-print-directory scan-flush || status=1; \
-	$(MAKE) --no-print-directory reset-x || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory --output-sync=target -k -j4 check-floorplan-final scan-flush reset-x check-views check-scan-enable-final || status=1; \
 	exit $$status
+
+check-floorplan-final: $(R)/10_final.odb
+	openroad -python -no_splash flow/check_floorplan.py --placed $(R)/final.odb
 
 # Each committed timing view against its mode's timing session of the
 # final database.

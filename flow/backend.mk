@@ -73,7 +73,7 @@ export HANDOFF_VIEWS = func_SS func_TT func_FF shift_SS shift_FF
 CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BUFFER CTS_MACRO_RADIUS CTS_SETUP_MARGIN_PS CTS_SETUP_TNS_PERCENT CTS_HOLD_MARGIN_PS CTS_BALANCE_BUFFERS HOLD_CELLS
 GRT_SETTINGS := GRT_LAYER_ADJUSTMENTS GRT_SLEW_MARGIN_PCT GRT_SETUP_MARGIN_PS GRT_SETUP_TNS_PERCENT GRT_HOLD_MARGIN_PS GRT_SHIFT_HOLD_MARGIN_PS HOLD_CELLS
 DRT_SETTINGS := DECAP_CELLS FILL_CELLS DRT_END_ITERATION DRT_THREADS
-ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_CELL ECO_SLEW_MARGIN_PS DRT_END_ITERATION
+ECO_SETTINGS := ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_HOLD_CELL ECO_SLEW_MARGIN_PS DRT_END_ITERATION DRT_THREADS
 FINISH_SETTINGS := FILL_CELLS
 HANDOFF_SETTINGS := HANDOFF_VIEWS
 BACKEND_COMMON := flow/config.mk flow/libraries.tcl flow/corners.tcl constraints/func.sdc constraints/environment.tcl
@@ -99,6 +99,9 @@ $(R)/picture.key: $(R)/finish.key FORCE
 	$(call make_key,,$< flow/picture.tcl)
 
 # STAGES
+# Sessions that route take the router's thread count, the ECO's too.
+ROUTER := $(subst -threads $(THREADS),-threads $(DRT_THREADS),$(OPENROAD))
+
 $(R)/7_cts.odb: $(R)/cts.key $(R)/6_dplace.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG)/7_cts.log
 	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOG)/7_cts_repair.log
@@ -107,7 +110,7 @@ $(R)/8_grt.odb: $(R)/grt.key $(R)/7_cts.odb
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOG)/8_grt.log
 
 $(R)/9_drt.odb: $(R)/drt.key $(R)/8_grt.odb
-	$(subst -threads $(THREADS),-threads $(DRT_THREADS),$(OPENROAD)) flow/drt.tcl 2>&1 | tee $(LOG)/9_drt.log
+	$(ROUTER) flow/drt.tcl 2>&1 | tee $(LOG)/9_drt.log
 
 $(R)/9_eco.odb: $(R)/eco.key $(R)/9_drt.odb
 	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOG)/9_eco_extract.log
@@ -115,9 +118,9 @@ $(R)/9_eco.odb: $(R)/eco.key $(R)/9_drt.odb
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOG)/9_eco_apply.log
 	$(OPENROAD) flow/eco_slew.tcl 2>&1 | tee $(LOG)/9_eco_slew.log
 	ECO_HOLD_MODE=func ECO_HOLD_FROM=9_eco_swapped ECO_HOLD_FROM_SPEF=9_drt ECO_HOLD_TO=9_eco_func \
-	  $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOG)/9_eco_hold_func.log
+	  $(ROUTER) flow/eco_hold.tcl 2>&1 | tee $(LOG)/9_eco_hold_func.log
 	ECO_HOLD_MODE=shift ECO_HOLD_FROM=9_eco_func ECO_HOLD_FROM_SPEF=9_eco_func ECO_HOLD_TO=9_eco \
-	  $(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(LOG)/9_eco_hold_shift.log
+	  $(ROUTER) flow/eco_hold.tcl 2>&1 | tee $(LOG)/9_eco_hold_shift.log
 
 # The final stage also writes final.def, final.v and final.spef. The
 # sign-off configuration reads the database as final.odb.
