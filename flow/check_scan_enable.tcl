@@ -53,6 +53,9 @@ foreach delay {max min} {
   }
   set check [expr {$delay eq "max" ? "setup" : "hold"}]
   set shown [expr {$worst eq "" ? "none" : [format "%.1f ps" $worst]}]
+  if {!$::env(SCAN_ENABLE_SLACK)} {
+    append shown " (not judged before routing)"
+  }
   puts "scan_en $check $::env(SCAN_ENABLE_CORNER): [dict size $reached] of $count enables timed, worst slack $shown"
   if {$missing > 0 || $worst eq "" || ($::env(SCAN_ENABLE_SLACK) && $worst < 0)} {
     set failed 1
