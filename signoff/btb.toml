@@ -33,6 +33,12 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "shift leaves scan_en free, so each asynchronous reset pin also reaches the first flop of its own domain's two-flop synchronizer through the flop's data input"
+
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
