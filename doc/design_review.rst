@@ -146,7 +146,7 @@ through", "ninth record" the run record "Release 1.1 flow, routed".
      - Partly closed: the check failed on the committed functional view (eighth record) and passed all five views of the ninth record's final database (1,766 of 1,766 timed ports with arcs). Those views are committed. Compared at three AXI inputs and three outputs (record "Functional views against in-context timing"), the inputs' arcs equal the in-context figures without derates (the views carry none: 12 to 36 ps with them), and each output's one delay is the latest arrival, 29 to 69 ps after the earliest at FF; the integration notes say how a chip allows for both.
    * - R1
      - The view check must count against ports with a timed path, not a hand-written list.
-     - Closed by ``flow/timed_ports.tcl``, which lists timed and untimed ports from the mode's own session (40 untimed in ``func_FF``: the 37 unread inputs, ``scan_en``, ``VDD``, ``VSS``).
+     - Closed by ``flow/timed_ports.tcl``, which lists timed and untimed ports from the mode's own session (40 untimed in ``func_FF``: the 37 unread inputs, ``scan_en``, ``VDD``, ``VSS``; 39 in ``shift_FF``, where ``scan_en`` is timed).
    * - R2
      - Branch arrivals with the shift constraints or one corner, judged on sign-off's routed arrivals.
      - Partly closed: the branches of the routed block were judged one corner a session with the shift constraints (ninth record); sign-off reports no arrival by branch.

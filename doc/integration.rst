@@ -112,7 +112,7 @@ false paths for hold.
 
 .. port slack table: written by scripts/port_slack.py, do not edit by hand
 
-Worst slack in ps from sixth full sign-off run (the routed database of commit ``a33b80c``).
+Worst slack in ps from the seventh full sign-off run (the routed database built from the stage inputs of commit ``25333ab``).
 
 .. list-table::
    :header-rows: 1
@@ -123,55 +123,60 @@ Worst slack in ps from sixth full sign-off run (the routed database of commit ``
      - shift setup at SS
      - shift hold at FF
    * - ``fetch*`` inputs
-     - 362.4
-     - 22.9
-     - 6641.5
-     - 22.9
+     - 363.3
+     - 20.0
+     - 6642.4
+     - 20.3
    * - ``fetch_ready``, ``pred*``
-     - 155.6
-     - 38.3
-     - 6489.4
-     - 38.3
+     - 105.3
+     - 37.2
+     - 6439.2
+     - 37.0
    * - ``line_in_*``
-     - 235.1
-     - 17.2
-     - 6569.2
-     - 17.2
+     - 270.2
+     - 10.2
+     - 6604.2
+     - 10.4
    * - ``line_out_*``
-     - 178.5
-     - 59.9
-     - 6512.3
-     - 59.9
+     - 69.7
+     - 59.4
+     - 6403.6
+     - 59.1
    * - ``upd_*`` inputs
-     - 23.5
-     - 22.8
-     - 6522.7
-     - 22.8
+     - 23.6
+     - 18.8
+     - 6522.6
+     - 19.0
    * - ``upd_ready``
-     - 46.1
-     - 81.9
-     - 6544.9
-     - 81.9
+     - 88.8
+     - 88.5
+     - 6587.8
+     - 88.3
    * - AXI4-Lite inputs
-     - 379.9
-     - 33.3
-     - 6120.8
-     - 19.1
+     - 135.1
+     - 35.3
+     - 5881.6
+     - 17.3
    * - AXI4-Lite outputs
-     - 814.0
-     - 47.5
-     - 6593.5
-     - 41.4
-   * - ``rst_n``, ``axi_rst_n``, ``axi_clk_phase``, ``scan_en``, ``scan_in*``
-     - 177.6
-     - 21.2
-     - 6621.7
-     - 21.2
+     - 848.9
+     - 49.0
+     - 6620.6
+     - 45.6
+   * - ``rst_n``, ``axi_rst_n``, ``axi_clk_phase``, ``scan_in*``
+     - 182.2
+     - 16.2
+     - 6626.3
+     - 16.5
+   * - ``scan_en``
+     - no path
+     - no path
+     - 3778.2
+     - 29.5
    * - ``scan_out*``
-     - 345.1
-     - 52.1
-     - 6788.9
-     - 52.1
+     - 303.9
+     - 47.5
+     - 6747.8
+     - 47.3
 
 .. end of port slack table
 
@@ -199,21 +204,18 @@ domains shift on ``clk`` at 10 ns. The ``func`` mode holds ``scan_en`` low, so
 its paths to the scan enables of the flops and the test enables of the clock
 gates are timed in the ``shift`` mode alone, against the 3.0 ns budget.
 
-In release 1.1 (commit ``13f6d75``: the sixth full sign-off run on the
-routed database of commit ``a33b80c``, run record "Release 1.1 flow,
-routed", and the clean rebuild of ``13f6d75``, which made the same
-database, run record "Release 1.1, clean rebuild") the block meets hold at
-FF by +14.2 ps in both modes, 8 ps of hold uncertainty included, with no
-delay cell at the AXI outputs: the AXI registers are clocked 5.9 ps before
-the core registers at FF and 3.1 ps at SS, by sign-off's mean arrivals. That is
-9.2 ps above the 5 ps aimed for, more than the 4 to 6 ps by which flat
-timing of a top level on this kit has read hold inside a block worse than
-the block alone. The chip's scan clock to the block and its
+On the layout of the seventh full sign-off run (run record "Duplicate ways,
+pin order and scan enable: seventh full run") the block meets hold at FF by
++10.2 ps in func and +10.4 ps in shift, 8 ps of hold uncertainty included,
+with no delay cell at the AXI outputs. The AXI registers are clocked 3.0 ps
+before the core registers at FF and 4.4 ps after them at SS, by sign-off's
+mean arrivals. That is 5.2 ps above the 5 ps aimed for, against the 4 to 6
+ps by which flat timing of a top level on this kit has read hold inside a
+block worse than the block alone. The chip's scan clock to the block and its
 hold budget on the AXI outputs in shift must not take more than the margin
-in the table above. Release 1.0 (commit ``97b36a9``) meets hold by +11.3 ps
-in func and only +1.6 ps in shift, which does not cover that difference;
-the fifth run met +10.3 and +9.3 ps with 35 delay cells at the AXI
-outputs.
+in the table above. Release 1.1 (commit ``13f6d75``) met hold by +14.2 ps in
+both modes, and release 1.0 (commit ``97b36a9``) by +11.3 ps in func and
+only +1.6 ps in shift.
 
 
 Resets

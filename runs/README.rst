@@ -5,7 +5,7 @@ Every run that decided something, with the stage it reached. Timing is at SS
 with 5% derates (10% on the SRAMs) and 33 ps setup uncertainty, and hold is at
 FF. From the first full sign-off run on, the figures are sign-off's, and
 ``runs/signoff.csv`` holds the figures that the last run recorded with
-``--record`` (the sixth).
+``--record`` (the seventh).
 Placed figures are with ideal clocks. A dash means that the stage was not
 reached.
 
@@ -262,3 +262,13 @@ reached.
      - 0
      - 13,583 cells, 11,798 macros; 106,524 cells
      - Release 1.1, clean rebuild
+   * - seventh full sign-off run: every duplicate way invalidated, west and east pins in the agreed order, outline frozen, ``scan_en`` timed in shift
+     - ``25333ab``
+     - sign-off, SIGNOFF PASS after the shift-mode reset crossing was listed; floorplan check, scan flush, reset simulation, view check and scan-enable check
+     - +10.0
+     - 0
+     - 10.2 (10.4 in shift)
+     - 0
+     - 0
+     - 13,621 cells, 11,798 macros; 107,448 cells
+     - Duplicate ways, pin order and scan enable: seventh full run
