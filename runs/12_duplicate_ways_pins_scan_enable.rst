@@ -1,5 +1,5 @@
 Duplicate ways, pin order and scan enable: seventh full run
-==========================================================
+===========================================================
 
 Three changes were laid out together in one new run from the RTL:
 
