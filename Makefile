@@ -15,7 +15,7 @@ YOSYS := yosys -q -c
 R := $(RESULTS_DIR)
 LOG := $(R)/logs
 
-.PHONY: all synth floorplan place ci check-floorplan check-scan-enable check-scan-enable-final check-floorplan-final check-views signoff-ci signoff-early model-tests signoff clean FORCE
+.PHONY: all synth floorplan place ci check-floorplan check-scan-enable check-scan-enable-final check-floorplan-final check-views signoff-ci signoff-early model-tests bench-positions signoff clean FORCE
 all: place
 
 # STAGE KEYS
@@ -93,6 +93,12 @@ signoff-ci:
 model-tests:
 	python3 -m pytest -q model/tests
 
+# The bench at the other decoder widths. Verilator sets no parameter below
+# the top, so each width is built from a copy of btb.sv with its default
+# changed.
+bench-positions:
+	python3 scripts/run_bench.py --positions 32 64
+
 signoff-early: $(R)/5_scan.odb
 	signoff run signoff/btb.toml --early $(R)/5_scan.odb --out build/signoff/early
 
@@ -117,7 +123,7 @@ check-scan-enable-final: $(R)/10_final.odb
 CI_SETTINGS := GPL_TIMING_DRIVEN=0
 
 ci:
-	$(MAKE) --no-print-directory --output-sync=target -j3 $(CI_SETTINGS) signoff-ci model-tests $(R)/5_scan.odb
+	$(MAKE) --no-print-directory --output-sync=target -j4 $(CI_SETTINGS) signoff-ci model-tests bench-positions $(R)/5_scan.odb
 	$(MAKE) --no-print-directory --output-sync=target -j3 $(CI_SETTINGS) signoff-early check-floorplan check-scan-enable
 
 # BACK END

@@ -85,6 +85,12 @@ patch = "tests/cases/fault_shadow_read_idle.patch"
 fails = "bench"
 
 [[fault]]
+name = "first_exit_at_64_positions"
+patch = "tests/cases/fault_first_exit.patch"
+command = "python3 scripts/run_bench.py --positions 64"
+says = "FAIL btb_tb DECODE_POSITIONS=64 +test=decode"
+
+[[fault]]
 name = "line_pins_swapped"
 build = "openroad -python -no_splash tests/cases/fault_floorplan.py build/btb/final.odb build/btb/final.odb swap"
 command = "openroad -python -no_splash flow/check_floorplan.py --placed build/btb/final.odb"
