@@ -85,6 +85,12 @@ patch = "tests/cases/fault_shadow_read_idle.patch"
 fails = "bench"
 
 [[fault]]
+name = "prefill_tag_or"
+patch = "tests/cases/fault_offer_tag.patch"
+command = "python3 scripts/run_bench.py --top btb_address_tb"
+says = "FAIL btb_address_tb DECODE_POSITIONS=16 +seed=1"
+
+[[fault]]
 name = "first_exit_at_64_positions"
 patch = "tests/cases/fault_first_exit.patch"
 command = "python3 scripts/run_bench.py --positions 64"
@@ -117,3 +123,9 @@ build = "python3 tests/cases/fault_scan_chain.py build/btb/final.v build/btb/fin
 command = "python3 scripts/scan_flush.py build/btb/final.v"
 says = "SCAN FLUSH FAIL"
 needs = ["build/btb/final.v"]
+
+# EXTRA BENCHES
+[[extra_bench]]
+top = "btb_address_tb"
+files = ["tb/btb_address_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
